@@ -272,8 +272,8 @@ Effects of words
 Unexpected words
 ~~~~~~~~~~~~~~~~
 
-Each word below is dropped whole (it has no other effect) and sets the error
-flag. The flag is reported and cleared in the result of the next trial to end
+Each word below is dropped whole (it has no other effect, and in particular
+does not end a run of load words) and sets the error flag. The flag is reported and cleared in the result of the next trial to end
 (the current trial when one is open).
 
 .. list-table::
@@ -312,7 +312,10 @@ Output words
 Trial results and returns (west)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Words leave in the order of the input words that caused them.
+Words leave in the order of the input words that caused them. A dump request
+is legal between the trials of a block and does not begin a new block, and so
+are quantizer and lambda words. A bypassed trial counts as a trial of its
+block: it takes a trial number and makes a commit legal.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +333,8 @@ Words leave in the order of the input words that caused them.
      - the SRAM word
    * - 2, tile end
      - 1, ``last``
-     - commit words accepted since tile start or reset, modulo 65,536, 15:0
+     - commits that took effect since tile start or reset (dropped commits
+       excluded, commits of bypassed blocks included), modulo 65,536, 15:0
 
 The trial number counts the trials of a block from 0, modulo 256. Distortion
 and rate are the chosen levels' (see the specification). A bypassed trial

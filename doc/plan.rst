@@ -487,7 +487,7 @@ Write-through
 
 Every adaptation is also written to the CDF's SRAM word in the same cycle
 that it is written to the register file, with the word's other CDFs taken
-from the register file. An end-of-block position CDF spans two or three misc
+from the register file and zeros in the bits that no CDF uses. An end-of-block position CDF spans two or three misc
 words, so its symbol holds the replay for one or two cycles while the other
 words are written. Every other symbol writes one word, and consecutive symbols
 on one SRAM write in consecutive cycles, so no write queue is needed. Loads,

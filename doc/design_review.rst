@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, and a second set of cases came later from another reading of the plan.
+Each row is a case that was worked through the plan and failed there, with the
+fix now in the specification and the bench run that covers it. Bench runs are
+named by their plusargs (``test=NAME``). Whether a run passes on the current
+design is in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A commit is followed at once by the next block on the same contexts.
+       Its first words pass the register-file read while the replay still
+       adapts, so their rates come from old CDFs. The adaptation had no read
+       port either.
+     - serious
+     - Words behind a commit hold before the register-file read until the
+       replay has written its last CDF. The adaptation reads through lane 0's
+       ports meanwhile. The loop is 7 cycles against 8.
+     - ``commit``, with an assertion on the loop in the sequencer
+   * - R2
+     - ``level_out_ready`` is low through a 4x4 commit. The next block's
+       trial 0 is kept and trial 1 writes the buffer that still holds the
+       committed levels, so the entropy coder gets trial 1's levels. The
+       report queue had the same gap over two commits.
+     - serious
+     - A committed buffer stays locked until its ``level_out_last`` word is
+       accepted, and a trial that needs it waits. A replay starts only with a
+       free report-queue entry.
+     - ``commit`` with ``hold_level`` and ``hold_report``
+   * - R3
+     - Trial t+1's first packed word is ready before the keep decision of
+       trial t. A 4x4 trial that wins with its end of block at 16 has
+       positions 12 to 15 overwritten.
+     - serious
+     - Trial t+1's words wait in a four-word packing queue until the keep
+       decision, and the decision never waits on that queue.
+     - ``commit`` (back-to-back 4x4 trials, the winner coded to its last
+       position)
+   * - R4
+     - The platform's SRAM models OR each write into the old word and start
+       unknown, and ``fakeram7_128x64`` has no model, so loads and rewritten
+       levels read back wrong.
+     - serious
+     - Overwrite models of our own for the three macro types, named as the
+       macros' models in the sign-off configuration.
+     - every run; ``tile`` reloads and dumps rewritten words
+   * - R5
+     - The input kind had three bits for ten kinds, and a CDF load word
+       could not carry a 10-bit address and 64 data bits.
+     - minor
+     - ``coef_in_kind[3:0]``; a load header carries the address and load
+       words carry data only; ``coef_in_last`` ends a trial.
+     - ``tile`` (a whole tile through the port, then a dump)
+   * - R6
+     - A dump read SRAMs that lacked the adapted active set, tile B's load
+       was overwritten by tile A's write-back, and a first block whose size
+       and plane matched the reset value never loaded.
+     - serious
+     - Every update is written through to its SRAM word. Reset, tile start
+       and load header mark the register file empty. Tile end, dump and
+       load wait for the replay.
+     - ``tile`` (dump after a chroma block), ``reset`` (a reset in mid-traffic
+       and then a size 0, plane 0 block)
+   * - R7
+     - Small blocks missed 75% occupancy: an 8x8 luma block with two 4x4
+       chroma blocks came to 73.9% with separate trial-end words and
+       write-back reloads.
+     - serious
+     - Trial end by word count and ``coef_in_last``, read-only reloads of 24
+       cycles, a cycle budget per size and a stated workload.
+     - ``workload`` (``trial_coef_per_cycle_per_lane`` at least 0.745)
+   * - R8
+     - -131072 has a magnitude of 2^17, which a 17-bit multiplier input
+       takes as 0, so L = 0 where step 8 gives 16383.
+     - serious
+     - 18-bit magnitude and an 18x17 multiply.
+     - ``bypass`` (-131072 and 131071 at steps 8 and 9)
+   * - R9
+     - A 117 um tall copy is not a whole number of 10.8 um M8 pitches, so
+       stacked copies drift off the core's grid.
+     - serious
+     - Die height a multiple of 10.8 um (40 rows), width 1.6 times it.
+     - the floorplan check in CI
+   * - R10
+     - An ungated LVT tree of about 300 ps plus a 35 to 60 ps gate exceeds
+       the 350 ps insertion cap.
+     - serious
+     - SLVT tree buffers and gates, clock wires estimated on M5, 310 ps
+       planned.
+     - the clock tree run and the project's clock script (not run yet)
+   * - R11
+     - At one CDF a word the misc SRAM needs 31 words a set (over 48 cycles
+       to reload) and does not hold a tile, and the read latency was counted
+       as one cycle.
+     - serious
+     - Dense packing (15 or 16 words a set, 115 of 128 words), three-cycle
+       latency counted: 24 cycles a reload.
+     - ``reload``, with an assertion that every reload ends within 48 cycles
+   * - R12
+     - A size or plane word between a block's trials had no outcome.
+     - minor
+     - Dropped with the error flag; the block keeps its header.
+     - ``commit``, ``errors``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Two blocks with identical coefficients but different neighbours need
+       different skip and DC-sign contexts. No word carried a context, so both
+       used one CDF, and the adapted CDFs drifted from the entropy coder's.
+     - serious
+     - The block header carries the skip and DC-sign contexts. Each trial
+       result returns ``cul_level`` and the DC category, from which mode
+       decision derives the contexts of later blocks.
+     - ``normal``, ``reload`` (contexts vary by block)
+   * - S2
+     - A commit follows a trial's last word at once. If the epoch falls when
+       the commit is accepted, the trial's last words wait behind the replay,
+       which waits for their keep decision: deadlock. If it falls when the
+       replay starts, the next block's first words have read old CDFs.
+     - serious
+     - The commit travels down the lanes in order with the coefficients, and
+       only words behind it hold before the register-file read.
+     - ``commit``
+   * - S3
+     - A luma commit waits on a full report queue, a chroma block header
+       arrives, and the reload replaces the luma CDFs before the luma replay
+       runs, which then adapts chroma CDFs.
+     - serious
+     - A reload starts only when no commit is pending, and the replay uses the
+       committed block's own size and plane.
+     - ``commit`` with ``hold_report``
+   * - S4
+     - A 32x32 block with only a DC coefficient issues skip, end-of-block
+       position, end-of-block base and DC sign in four cycles, which need six
+       writes to the single-port misc SRAM.
+     - serious
+     - The end-of-block position symbol holds the replay for one or two
+       cycles while its extra words are written, so every write lands before
+       the next symbol on that SRAM. Reload, load, dump and tile end wait for
+       the replay's writes.
+     - ``commit`` (32x32 with only a DC coefficient, then a reload)
