@@ -414,12 +414,15 @@ of them changes an output word, only the cycle in which it appears.
 Reset
 -----
 
-``rst_n`` is held low for at least four cycles. While it is low and for
-four cycles after it rises, ``coef_in_ready`` and ``report_in_ready`` are low
-and ``trial_out_valid``, ``level_out_valid`` and ``report_out_valid`` are low.
+``rst_n`` is held low for at least four cycles. It is registered at the pin,
+so the ports close at the first rising edge of ``clk`` that samples it low.
+From that edge, while it stays low and for four cycles after the first edge
+that samples it high, ``coef_in_ready`` and ``report_in_ready`` are low and
+``trial_out_valid``, ``level_out_valid`` and ``report_out_valid`` are low.
 Reset discards every word in flight, including a half-sent result, level
 stream or report. From the fifth cycle after it rises the macro may accept
-words, and a word offered in the first cycle after reset waits until then. The SRAMs keep their
+words, and a word offered in the first cycle after reset waits until then.
+The SRAMs keep their
 contents, which a reset in mid-commit can leave partly adapted, so the
 encoder sends a tile start and the tile's CDFs after a reset.
 

@@ -492,7 +492,9 @@ words, so its symbol holds the replay for one or two cycles while the other
 words are written. Every other symbol writes one word, and consecutive symbols
 on one SRAM write in consecutive cycles, so no write queue is needed. Loads,
 dumps, reloads, tile start and tile end wait until the replay and its writes
-have finished.
+have finished, and a commit waits until an earlier dump has read its last
+word, so the write-through never changes a word that a dump has still to
+read.
 
 Trial buffers
 ~~~~~~~~~~~~~
@@ -506,7 +508,8 @@ Trial ``t + 1`` writes the buffer that trial ``t`` leaves free: the other one
 when ``t`` is kept, the same one otherwise. Its first word waits in a
 four-word packing queue until the keep decision of ``t``, so a trial that wins
 with its end of block at its last word is never overwritten. A committed
-buffer stays locked until its ``level_out_last`` word is accepted. A trial that
+buffer stays locked until its ``level_out_last`` word is accepted and the
+replay has read its last word, since either can finish first. A trial that
 needs it waits, and the lanes stall when the packing queue fills.
 
 Replay and level stream

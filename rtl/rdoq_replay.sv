@@ -1,0 +1,465 @@
+// Replay of the kept trial as CDF symbols in the entropy coder's order.
+module rdoq_replay (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // commit request
+  input  logic         commit_valid,
+  input  logic         commit_ready,
+  output logic         replay_ready,
+  input  logic         commit_kept,
+  input  logic [10:0]  commit_eob,
+  input  logic [13:0]  commit_last_level,
+  input  logic [4:0]   commit_last_row,
+  input  logic [4:0]   commit_last_col,
+  input  logic [2:0]   commit_size,
+  input  logic [3:0]   commit_skip_ctx,
+  input  logic [1:0]   commit_dc_ctx,
+  input  logic [7:0]   commit_tag,
+  input  logic [31:0]  commit_rate,
+  input  logic [1:0]   commit_dc_cat,
+  input  logic         kept_buffer,
+  output logic         commit_retire,
+
+  // kept buffer read port
+  output logic         replay_read_request,
+  output logic         replay_read_buffer,
+  output logic [7:0]   replay_read_address,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] replay_read_data,     // coefficients unused, the DC sign comes with the commit
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         replay_read_valid,
+
+  // report
+  input  logic         report_space,
+  output logic         report_push_valid,
+  output logic [31:0]  report_push_data,
+
+  // symbols to the adaptation
+  output logic         symbol_valid,
+  input  logic         symbol_ready,
+  output logic [2:0]   symbol_kind,
+  output logic [4:0]   symbol_context,
+  output logic [3:0]   symbol_value,
+  output logic         symbol_last,
+  input  logic         adapt_done
+);
+
+  localparam logic [2:0] KIND_BASE = 3'd0;
+  localparam logic [2:0] KIND_RANGE = 3'd1;
+  localparam logic [2:0] KIND_EOB_BASE = 3'd2;
+  localparam logic [2:0] KIND_EOB_EXTRA = 3'd3;
+  localparam logic [2:0] KIND_EOB_POS = 3'd4;
+  localparam logic [2:0] KIND_SKIP = 3'd5;
+  localparam logic [2:0] KIND_DC_SIGN = 3'd6;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_SKIP,
+    PHASE_EOB_POS,
+    PHASE_EOB_EXTRA,
+    PHASE_LEVEL,
+    PHASE_RANGE,
+    PHASE_DC_SIGN,
+    PHASE_DRAIN
+  } phase_t;
+
+  phase_t phase;
+  logic   accept;
+  logic   emit;
+
+  assign accept = commit_valid && commit_ready;
+  assign replay_ready = phase == PHASE_IDLE && report_space;
+
+  // COMMIT REGISTERS
+  logic [10:0] eob;
+  logic [13:0] last_level;
+  logic [4:0]  last_row;
+  logic [4:0]  last_col;
+  logic [2:0]  size;
+  logic [3:0]  skip_context;
+  logic [1:0]  dc_context;
+  logic [1:0]  dc_category;
+  logic [7:0]  tag;
+  logic [23:0] report_bits;
+  logic [1:0]  eob_context;
+  logic        buffer;
+  logic        commit_clk;
+
+  logic [1:0]  size_min;
+  logic [10:0] position_count;     // n
+  logic [10:0] last_index;
+  logic [11:0] first_after;        // n - eob + 1, linear index of position eob - 2
+  logic [1:0]  eob_context_next;
+  logic [23:0] report_bits_next;
+
+  assign size_min = commit_size[2] ? 2'd3 : commit_size[1:0];
+  assign position_count = 11'd16 << {size_min, 1'b0};
+  assign last_index = commit_eob - 11'd1;
+  assign first_after = 12'(position_count) - 12'(commit_eob) + 12'd1;
+  assign report_bits_next = 24'((33'(commit_rate) + 33'd511) >> 9);
+
+  always_comb begin
+    if (last_index == 11'd0)
+      eob_context_next = 2'd0;
+    else if (last_index <= position_count >> 3)
+      eob_context_next = 2'd1;
+    else if (last_index <= position_count >> 2)
+      eob_context_next = 2'd2;
+    else
+      eob_context_next = 2'd3;
+  end
+
+  rdoq_clock_gate u_commit_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    eob <= commit_eob;
+    last_level <= commit_last_level;
+    last_row <= commit_last_row;
+    last_col <= commit_last_col;
+    size <= commit_size;
+    skip_context <= commit_skip_ctx;
+    dc_context <= commit_dc_ctx;
+    dc_category <= commit_dc_cat;
+    tag <= commit_tag;
+    report_bits <= report_bits_next;
+    eob_context <= eob_context_next;
+    buffer <= kept_buffer;
+  end
+
+  // END-OF-BLOCK CLASS
+  // pt - 3 is the position of the leading one of eob - 1, less one, and the
+  // extra bit is the bit below that leading one.
+  logic [10:0] eob_less_one;
+  logic [3:0]  leading_one;
+  logic [3:0]  eob_class;
+  logic        extra_bit;
+
+  assign eob_less_one = eob - 11'd1;
+
+  always_comb begin
+    leading_one = 4'd0;
+    for (int bit_index = 1; bit_index < 11; bit_index++) begin
+      if (eob_less_one[bit_index])
+        leading_one = 4'(bit_index);
+    end
+  end
+
+  assign eob_class = eob <= 11'd2 ? eob[3:0] : leading_one + 4'd2;
+  assign extra_bit = eob_less_one[leading_one - 4'd1];
+
+  // KEPT BUFFER READS
+  // One word every fourth cycle at most, and only while the two-word level
+  // queue has room for it.
+  logic [8:0]  reads_left;
+  logic [7:0]  read_address;
+  logic [1:0]  read_gap;
+  logic        read_in_flight;
+  logic        head_valid;
+  logic        tail_valid;
+  logic [55:0] head_levels;
+  logic [55:0] tail_levels;
+  logic [55:0] arriving_levels;
+  logic [1:0]  slot;
+  logic        pop;
+  logic        queue_clk;
+
+  assign replay_read_request = phase != PHASE_IDLE && reads_left != 9'd0 && read_gap == 2'd0
+                               && 2'(head_valid) + 2'(tail_valid) + 2'(read_in_flight) < 2'd2;
+  assign replay_read_buffer = buffer;
+  assign replay_read_address = read_address;
+
+  always_comb begin
+    for (int word_slot = 0; word_slot < 4; word_slot++)
+      arriving_levels[14*word_slot +: 14] = replay_read_data[32*word_slot+18 +: 14];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_left <= 9'd0;
+      read_gap <= 2'd0;
+      read_in_flight <= 1'b0;
+    end else begin
+      if (accept && commit_kept)
+        reads_left <= 9'(position_count >> 2) - 9'(first_after >> 2);
+      else if (replay_read_request)
+        reads_left <= reads_left - 9'd1;
+      if (replay_read_request)
+        read_gap <= 2'd3;
+      else if (read_gap != 2'd0)
+        read_gap <= read_gap - 2'd1;
+      if (replay_read_request)
+        read_in_flight <= 1'b1;
+      else if (replay_read_valid)
+        read_in_flight <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_address <= 8'd0;
+    else if (accept)
+      read_address <= first_after[9:2];
+    else if (replay_read_request)
+      read_address <= read_address + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= tail_valid || replay_read_valid;
+      tail_valid <= tail_valid && replay_read_valid;
+    end else if (replay_read_valid) begin
+      head_valid <= 1'b1;
+      tail_valid <= head_valid;
+    end
+  end
+
+  rdoq_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (replay_read_valid || pop),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (pop) begin
+      head_levels <= tail_valid ? tail_levels : arriving_levels;
+      tail_levels <= arriving_levels;
+    end else if (head_valid) begin
+      tail_levels <= arriving_levels;
+    end else begin
+      head_levels <= arriving_levels;
+    end
+  end
+
+  // POSITION WALK
+  logic [10:0] positions_left;    // positions not yet started, the current one included
+  logic        first_position;
+  logic [13:0] level;
+  logic        level_ready;
+  logic [3:0]  range_left;
+  logic [1:0]  range_count;
+  logic [4:0]  range_context;
+  logic [1:0]  range_symbol;
+  logic        range_done;
+  logic        walk_done;         // the position just finished was k = 0
+  logic [4:0]  context_base;
+  logic [4:0]  context_range;
+  logic        context_start;
+  logic        context_advance;
+  logic [13:0] level_less_three;
+
+  assign level = first_position ? last_level : head_levels[14*slot +: 14];
+  assign level_ready = first_position || head_valid;
+  assign level_less_three = level - 14'd3;
+  assign range_symbol = range_left > 4'd3 ? 2'd3 : range_left[1:0];
+  assign range_done = range_symbol != 2'd3 || range_count == 2'd3;
+  assign context_start = emit && phase == PHASE_LEVEL && first_position;
+  assign context_advance = emit && phase == PHASE_LEVEL;
+  assign pop = context_advance && !first_position && slot == 2'd3;
+
+  rdoq_context #(
+    .LANES (1)
+  ) u_context (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (context_start),
+    .start_size  (size),
+    .start_index (eob_less_one),
+    .start_row   (last_row),
+    .start_col   (last_col),
+    .advance     (context_advance),
+    .level       (level),
+    .ctx_base    (context_base),
+    .ctx_range   (context_range),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .index       (),
+    .row         (),
+    .col         ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // SYMBOL SELECTION
+  logic       can_load;
+  logic [2:0] next_kind;
+  logic [4:0] next_context;
+  logic [3:0] next_value;
+  logic       next_last;
+  phase_t     next_phase;
+
+  assign can_load = !symbol_valid || symbol_ready;
+  assign walk_done = positions_left == 11'd0;
+
+  always_comb begin
+    emit = 1'b0;
+    next_kind = KIND_SKIP;
+    next_context = 5'd0;
+    next_value = 4'd0;
+    next_last = 1'b0;
+    next_phase = phase;
+    case (phase)
+      PHASE_SKIP: begin
+        emit = can_load;
+        next_context = {1'b0, skip_context};
+        next_value = {3'd0, eob == 11'd0};
+        next_last = eob == 11'd0;
+        if (eob == 11'd0)
+          next_phase = PHASE_DRAIN;
+        else
+          next_phase = PHASE_EOB_POS;
+      end
+      PHASE_EOB_POS: begin
+        emit = can_load;
+        next_kind = KIND_EOB_POS;
+        next_value = eob_class - 4'd1;
+        if (eob_class >= 4'd3)
+          next_phase = PHASE_EOB_EXTRA;
+        else
+          next_phase = PHASE_LEVEL;
+      end
+      PHASE_EOB_EXTRA: begin
+        emit = can_load;
+        next_kind = KIND_EOB_EXTRA;
+        next_context = 5'(eob_class - 4'd3);
+        next_value = {3'd0, extra_bit};
+        next_phase = PHASE_LEVEL;
+      end
+      PHASE_LEVEL: begin
+        emit = can_load && level_ready;
+        if (first_position) begin
+          next_kind = KIND_EOB_BASE;
+          next_context = {3'd0, eob_context};
+          next_value = level >= 14'd3 ? 4'd2 : 4'(level - 14'd1);
+        end else begin
+          next_kind = KIND_BASE;
+          next_context = context_base;
+          next_value = level >= 14'd3 ? 4'd3 : level[3:0];
+        end
+        if (level >= 14'd3)
+          next_phase = PHASE_RANGE;
+        else if (positions_left != 11'd1)
+          next_phase = PHASE_LEVEL;
+        else if (dc_category != 2'd0)
+          next_phase = PHASE_DC_SIGN;
+        else
+          next_phase = PHASE_DRAIN;
+        next_last = level < 14'd3 && positions_left == 11'd1 && dc_category == 2'd0;
+      end
+      PHASE_RANGE: begin
+        emit = can_load;
+        next_kind = KIND_RANGE;
+        next_context = range_context;
+        next_value = {2'd0, range_symbol};
+        if (!range_done)
+          next_phase = PHASE_RANGE;
+        else if (!walk_done)
+          next_phase = PHASE_LEVEL;
+        else if (dc_category != 2'd0)
+          next_phase = PHASE_DC_SIGN;
+        else
+          next_phase = PHASE_DRAIN;
+        next_last = range_done && walk_done && dc_category == 2'd0;
+      end
+      PHASE_DC_SIGN: begin
+        emit = can_load;
+        next_kind = KIND_DC_SIGN;
+        next_context = {3'd0, dc_context};
+        next_value = {3'd0, dc_category == 2'd1};
+        next_last = 1'b1;
+        next_phase = PHASE_DRAIN;
+      end
+      default: ;
+    endcase
+  end
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+      symbol_valid <= 1'b0;
+    end else begin
+      if (accept && commit_kept)
+        phase <= PHASE_SKIP;
+      else if (emit)
+        phase <= next_phase;
+      else if (phase == PHASE_DRAIN && adapt_done)
+        phase <= PHASE_IDLE;
+      if (emit)
+        symbol_valid <= 1'b1;
+      else if (symbol_ready)
+        symbol_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      symbol_kind <= next_kind;
+      symbol_context <= next_context;
+      symbol_value <= next_value;
+      symbol_last <= next_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      positions_left <= 11'd0;
+      first_position <= 1'b0;
+      slot <= 2'd0;
+    end else if (accept) begin
+      positions_left <= commit_eob;
+      first_position <= 1'b1;
+      slot <= first_after[1:0];
+    end else if (context_advance) begin
+      positions_left <= positions_left - 11'd1;
+      first_position <= 1'b0;
+      if (!first_position)
+        slot <= slot + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      range_left <= 4'd0;
+      range_count <= 2'd0;
+    end else if (context_advance) begin
+      range_left <= level_less_three > 14'd12 ? 4'd12 : level_less_three[3:0];
+      range_count <= 2'd0;
+    end else if (emit && phase == PHASE_RANGE) begin
+      range_left <= range_left - 4'(range_symbol);
+      range_count <= range_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_advance)
+      range_context <= context_range;
+  end
+
+  // REPORT AND RETIRE
+  assign report_push_valid = phase == PHASE_DRAIN && adapt_done;
+  assign report_push_data = {tag, report_bits};
+  assign commit_retire = (accept && !commit_kept) || report_push_valid;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!accept || (phase == PHASE_IDLE && !head_valid && !read_in_flight));
+      assert (!adapt_done || phase == PHASE_DRAIN);
+      assert (!report_push_valid || report_space);
+      assert (!(replay_read_valid && head_valid && tail_valid && !pop));
+      assert (!(context_advance && positions_left == 11'd1 && (level != 14'd0) != (dc_category != 2'd0)));
+      assert (!(accept && commit_kept && commit_eob != 11'd0 && commit_last_level == 14'd0));
+    end
+  end
+
+endmodule
