@@ -27,8 +27,11 @@ Parameters
      - value
      - meaning
    * - ``LANES``
-     - 2
+     - 1
      - coefficient lanes, one coefficient a cycle each
+   * - trials a block
+     - 8 a lane
+     - sent by mode decision; the engine keeps the cheapest
    * - transform sizes
      - 4x4, 8x8, 16x16, 32x32, 64x64
      - size code ``s`` = 0 to 4; 64x64 codes its low 32x32
@@ -38,8 +41,12 @@ Parameters
 
 ``LANES`` takes the values 1 and 2. A 4x4 block has 16 coefficients, which
 three lanes cannot split into whole words, so ``LANES = 3`` is not supported.
-The first synthesis gave the cell count that set ``LANES`` (see the run
-records).
+
+The first synthesis at two lanes gave 104,660 cells, of which each lane took
+24,400, the trial context window 7,800 and the sequencer 13,000. One lane
+gives about 70,000 cells, which is nearest the planned 54,000, so ``LANES`` is
+1 and a block gets 8 trials. The register file then has two lane read ports
+rather than the four planned for two lanes. The run records give the counts.
 
 Function
 --------

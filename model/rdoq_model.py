@@ -1,4 +1,4 @@
-LANES = 2
+LANES = 1
 
 ALL64 = (1 << 64) - 1
 COST_LIMIT = 1 << 47

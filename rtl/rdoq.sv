@@ -1,6 +1,6 @@
 // Rate-distortion quantizer macro for one AV1 tile column.
 module rdoq #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

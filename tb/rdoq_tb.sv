@@ -2,7 +2,7 @@
 
 module rdoq_tb;
 
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int DEPTH = 1 << 17;
   localparam int MAX_GROUPS = 64;
   localparam int FAIL_LIMIT = 20;

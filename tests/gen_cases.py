@@ -10,7 +10,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import rdoq_model as m  # noqa: E402
 
 COMMAND = "python3 tests/gen_cases.py"
-LANES = 2
+LANES = 1
+TRIALS_PER_LANE = 8
 TERMINATOR = 0xF << 76
 COEF_MIN = -131072
 COEF_MAX = 131071
@@ -687,7 +688,8 @@ def run_errors():
 
     # coef_in_last against the count
     words = block_positions(0) // LANES
-    for lasts in ([0] * words, [1] * words, [0, 0, 1, 0, 0, 0, 0, 1], [0] * (words - 2) + [1, 0]):
+    for lasts in ([0] * words, [1] * words, [int(j in (2, words - 1)) for j in range(words)],
+                  [0] * (words - 2) + [1, 0]):
         flagged(case.trial(small(), lasts=lasts))
     case.commit()
     case.header(1, 0)
@@ -767,7 +769,7 @@ def run_workload():
             case.header(size, plane)
             case.quantizer(step)
             base = block_coefficients(rng, size, step, **shape)
-            for _ in range(16):
+            for _ in range(TRIALS_PER_LANE * LANES):
                 case.trial(vary(rng, base, step, amount=0.25, drop=0.02))
             case.commit()
     case.tile_end()
