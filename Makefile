@@ -1,0 +1,91 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 2
+export FLOW_HOME
+
+SYNTH_DIR := build/synth
+PNR_DIR := build/pnr
+STAMPS := build/stamps
+SIGNOFF_CONFIG := signoff/rdoq.toml
+
+SYNTH_NETLIST := $(SYNTH_DIR)/rdoq_synth.v
+SDC := constraints/rdoq.sdc
+FLOORPLAN_ODB := $(PNR_DIR)/2_floorplan.odb
+PLACE_ODB := $(PNR_DIR)/3_place.odb
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODELS := $(wildcard sim/*.sv)
+
+.PHONY: all bench lint synth early ci ci-function check-place signoff clean-synth FORCE
+
+all: $(PLACE_ODB)
+
+# CONTENT STAMPS
+# A stage's stamp holds a checksum of its inputs and is rewritten only when the
+# checksum changes, so a stage is redone on a change of content, not of date.
+# Each stage lists its inputs in STAGE_INPUTS_name and depends on
+# $(STAMPS)/name.sum.
+$(STAMPS)/%.sum: FORCE
+	@scripts/stamp.sh $@ $(STAGE_INPUTS_$*)
+
+FORCE:
+
+# DEVELOPER CHECKS
+bench:
+	python3 scripts/bench.py --out build/bench --jobs $(NUM_CORES)
+
+lint:
+	verilator --lint-only -Wall --top-module rdoq scripts/lint.vlt $(RTL) $(SRAM_MODELS) \
+	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	yosys -q -p 'read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+	    read_slang -D SYNTHESIS --ignore-assertions --top rdoq $(RTL) \
+	    --blackboxed-module fakeram_256x128 --blackboxed-module fakeram_256x64 --blackboxed-module fakeram7_128x64; \
+	    hierarchy -check -top rdoq'
+
+# SYNTHESIS
+# DONT_USE_CELLS goes on the command line because the platform's config.mk
+# overwrites it. DFFHQx4 has no scan twin, so every flop maps to DFFHQN.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_WORK := $(CURDIR)/$(SYNTH_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/rdoq/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/rdoq/base
+ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(ORFS_DONT_USE)'
+
+STAGE_INPUTS_synth := design.json $(RTL) $(SDC) flow/config.mk flow/synth.tcl flow/synth_timing.tcl \
+    scripts/synth_stat.py --text "$(ORFS_DONT_USE)"
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	rm -rf $(ORFS_WORK) $@
+	$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v
+	python3 scripts/synth_stat.py $(ORFS_REPORTS)/synth_units.json $(ORFS_RESULTS)/libraries.txt $(SYNTH_DIR)/stat.txt
+	SYNTH_LIBRARIES=$(ORFS_RESULTS)/libraries.txt SYNTH_NETLIST=$(ORFS_RESULTS)/rdoq_synth.v \
+	    sta -no_init -exit flow/synth_timing.tcl 2>&1 | grep -v "^Warning 1212" > $(SYNTH_DIR)/timing.txt
+	grep "^worst slack\|^tns" $(SYNTH_DIR)/timing.txt || true
+	cp $(ORFS_RESULTS)/rdoq_synth.v $@
+
+clean-synth:
+	rm -rf $(ORFS_WORK) $(SYNTH_NETLIST) $(STAMPS)/synth.sum
+
+# FLOORPLAN AND PLACEMENT
+-include flow/flow.mk
+
+check-place: $(PLACE_ODB)
+	PLACE_ODB=$(PLACE_ODB) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_place.tcl 2>&1 \
+	    | tee $(PNR_DIR)/reports/check_place.log
+	! grep -E "STA-[0-9]+.*(not found|matches nothing)" $(PNR_DIR)/reports/check_place.log
+	grep -q "^check_place: PASS" $(PNR_DIR)/reports/check_place.log
+
+# SIGN-OFF
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/rdoq.function -j $(NUM_CORES)
+
+early: $(PLACE_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out build/signoff/rdoq.early -j $(NUM_CORES)
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+
+ci:
+	scripts/ci.sh

@@ -1,0 +1,55 @@
+{
+  "top": "rdoq",
+  "files": [
+    "rtl/rdoq_pkg.sv",
+    "rtl/rdoq.sv",
+    "rtl/rdoq_adapt.sv",
+    "rtl/rdoq_cdf_regfile.sv",
+    "rtl/rdoq_cdf_store.sv",
+    "rtl/rdoq_clock_gate.sv",
+    "rtl/rdoq_context.sv",
+    "rtl/rdoq_cost.sv",
+    "rtl/rdoq_eob_seq.sv",
+    "rtl/rdoq_ingress.sv",
+    "rtl/rdoq_lane.sv",
+    "rtl/rdoq_level_out.sv",
+    "rtl/rdoq_quant.sv",
+    "rtl/rdoq_replay.sv",
+    "rtl/rdoq_report.sv",
+    "rtl/rdoq_skid.sv",
+    "rtl/rdoq_sram_128x64.sv",
+    "rtl/rdoq_sram_256x128.sv",
+    "rtl/rdoq_sram_256x64.sv",
+    "rtl/rdoq_trial_buf.sv",
+    "rtl/rdoq_trial_pipe.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rdoq_tb",
+    "files": ["tb/rdoq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=normal",
+      "+test=normal +bp=40 +gap=30 +seed=2",
+      "+test=reset",
+      "+test=tile",
+      "+test=reload",
+      "+test=bypass",
+      "+test=commit",
+      "+test=commit +hold_level=1 +hold_report=1 +seed=3",
+      "+test=errors",
+      "+test=report +bp=30 +seed=4",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rdoq_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rdoq.sdc"]},
+  "goal": {"figure": "trial_coef_per_cycle_per_lane", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

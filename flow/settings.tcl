@@ -1,0 +1,16 @@
+# FLOORPLAN
+set floorplan_utilization 0.54
+set strap_pitch 10.8             ;# M8 and M9 pair pitch of the encoder core
+set aspect_ratio 1.6
+set site_name asap7sc7p5t
+set row_height 0.27
+set core_margin 0.54
+set macro_halo 2.0               ;# rows cut this far around every SRAM
+set channel_width 12.0           ;# between SRAM columns, at least 10
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M5

@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "*/platforms/asap7/*"
+lint_off -file "*/sim/*"
