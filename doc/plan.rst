@@ -397,17 +397,22 @@ Each lane is a register pipeline at 1 GHz. The stages are:
      - contexts of every lane from the window and the words ahead
    * - R
      - register-file read at ``ctxB`` and ``ctxR``; the hold point
-   * - P1, P2
-     - symbol probabilities, log table, symbol costs
+   * - P1
+     - symbol probabilities (subtractions of the CDF values read in R)
+   * - P2
+     - log table, symbol costs
+   * - P3
+     - partial rate sums, ``L * step``
    * - S
-     - rate sums for L, L-1 and the last-position variants; three squares
-       (first half)
+     - rate sums for L, L-1 and the last-position variants; errors
    * - M
-     - four lambda multiplies; squares (second half)
+     - three squares, four lambda multiplies in two partial products each
    * - J
      - 48-bit costs, ``A``, ``B``, ``U``, choice
-   * - E
+   * - E1, E2
      - running cost and end-of-block compare in ``rdoq_eob_seq``
+   * - F1, F2
+     - trial totals, keep decision, result words
 
 The stages before R form the front, which stalls as a whole. The stages from
 R on form the back, which stalls only on back-pressure from the trial buffer,
@@ -425,9 +430,11 @@ Commit-to-cost loop
 ~~~~~~~~~~~~~~~~~~~
 
 From the cycle in which the last replayed symbol writes the register file:
-epoch flag up (1 cycle), read in R (1), P1, P2 (2), S (1), M (1), J (1). The
-first cost with adapted CDFs is registered 7 cycles later, within the 8
-allowed. An assertion in ``rdoq_eob_seq`` checks the bound in every bench run.
+epoch flag up (1 cycle), read in R (1), P1, P2, P3 (3), S (1), M (1), J (1).
+The first cost with adapted CDFs is registered 8 cycles later, which uses the
+whole of the 8 allowed. An assertion in ``rdoq_trial_pipe`` checks the R to J
+part (7 cycles) in every bench run, and the register file raises the epoch
+flag in the cycle after the last adaptation write.
 
 Register file
 ~~~~~~~~~~~~~
@@ -647,9 +654,11 @@ Clocking
 
 One clock, ``clk``, 1.000 ns in mission mode and 5.000 ns in scan shift. The
 gates (``rdoq_clock_gate``, the ICG cell with its test enable on ``scan_en``)
-sit one level below the root, one for each unit and pipeline stage group.
-None sits at the root. The SRAM clock pins hang on the register tree, not on
-a tree of their own.
+sit one level below the root, one for each pipeline stage group and storage
+group, and one for each of the 63 SRAM-word groups of the register file, which
+is always written a word at a time and so needs no hold multiplexer. There are
+100 gates in all. None sits at the root. The SRAM clock pins hang on the
+register tree, not on a tree of their own.
 
 .. list-table:: Insertion-delay budget at SS
    :header-rows: 1

@@ -24,15 +24,18 @@ module rdoq_context #(
   logic [LANES-1:0][4:0] held_row;          // positions of the next word
   logic [LANES-1:0][4:0] held_col;
   logic [LANES-1:0][10:0] held_index;
+  logic [LANES-1:0][1:0] held_bank;        // diagonal mod 3 of the held positions
   logic [3:0] window [3][32];        // Ln by diagonal mod 3 and row
 
   logic [2:0] current_size;
   logic [4:0] last;                  // w - 1
+  logic [4:0] held_last;             // w - 1 of the held size
   logic [LANES-1:0][3:0] clipped;    // Ln = min(L, 15)
   logic [LANES-1:0][1:0] bank;
   logic [LANES-1:0][4:0] after_row;         // positions after the current ones
   logic [LANES-1:0][4:0] after_col;
   logic [LANES-1:0][10:0] after_index;
+  logic [LANES-1:0][1:0] after_bank;
 
   function automatic logic [1:0] mod3(input logic [5:0] value);
     logic [3:0] digits;
@@ -66,46 +69,75 @@ module rdoq_context #(
     return {r_new, c_new};
   endfunction
 
+  // Bank of the previous position: the same diagonal unless the walk meets an edge.
+  function automatic logic [1:0] bank_back(input logic [4:0] r, input logic [4:0] c, input logic [4:0] edge_index,
+                                           input logic [1:0] current);
+    logic odd;
+    logic along;
+    odd = r[0] ^ c[0];
+    along = odd ? (r != 5'd0 && c != edge_index) : (r != edge_index && c != 5'd0);
+    if (along) return current;
+    return (current == 2'd0) ? 2'd2 : current - 2'd1;
+  endfunction
+
   // WALK
   assign current_size = start ? start_size : size;
   assign last = 5'((6'd4 << ((current_size > 3'd3) ? 2'd3 : current_size[1:0])) - 6'd1);
+  assign held_last = 5'((6'd4 << ((size > 3'd3) ? 2'd3 : size[1:0])) - 6'd1);
 
-  // The positions of a word are held in registers and the next ones are
-  // stepped from the last lane, which keeps the walk out of the context path.
+  // The positions of a word are held in registers with their diagonal mod 3,
+  // and the next ones are stepped from the last lane, which keeps the walk out
+  // of the context path.
   always_comb begin
     logic [4:0] walk_row;
     logic [4:0] walk_col;
     logic [10:0] walk_index;
+    logic [1:0] walk_bank;
     walk_row = start_row;
     walk_col = start_col;
     walk_index = start_index;
+    walk_bank = mod3({1'b0, start_row} + {1'b0, start_col});
     for (int l = 0; l < LANES; l++) begin
       row[l] = start ? walk_row : held_row[l];
       col[l] = start ? walk_col : held_col[l];
       index[l] = start ? walk_index : held_index[l];
+      bank[l] = start ? walk_bank : held_bank[l];
+      walk_bank = bank_back(walk_row, walk_col, last, walk_bank);
       {walk_row, walk_col} = step_back(walk_row, walk_col, last);
       walk_index = walk_index - 11'd1;
     end
     walk_row = row[LANES-1];
     walk_col = col[LANES-1];
     walk_index = index[LANES-1];
+    walk_bank = bank[LANES-1];
     for (int l = 0; l < LANES; l++) begin
+      walk_bank = bank_back(walk_row, walk_col, last, walk_bank);
       {walk_row, walk_col} = step_back(walk_row, walk_col, last);
       walk_index = walk_index - 11'd1;
       after_row[l] = walk_row;
       after_col[l] = walk_col;
       after_index[l] = walk_index;
+      after_bank[l] = walk_bank;
     end
   end
 
   // CONTEXTS
+  // The window is read at the held positions only. A start word reads zeros
+  // there, so its start position never reaches the window multiplexers.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [5:0] r;
       logic [5:0] c;
       logic [5:0] diagonal;
+      logic [4:0] held_r;
+      logic [4:0] held_c;
       logic [1:0] near_bank;
       logic [1:0] far_bank;
+      logic [3:0] near [32];         // diagonal after the position's own, by row
+      logic [3:0] far [32];          // the one after that
+      logic [3:0] near_below [32];   // entry e holds row e + 1
+      logic [3:0] far_below [32];
+      logic [3:0] far_two_below [32];
       logic [3:0] right;             // (r, c+1)
       logic [3:0] down;              // (r+1, c)
       logic [3:0] diagonal_next;     // (r+1, c+1)
@@ -120,9 +152,21 @@ module rdoq_context #(
       r = {1'b0, row[l]};
       c = {1'b0, col[l]};
       diagonal = r + c;
-      bank[l] = mod3(diagonal);
-      near_bank = (bank[l] == 2'd2) ? 2'd0 : bank[l] + 2'd1;
-      far_bank = (bank[l] == 2'd0) ? 2'd2 : bank[l] - 2'd1;
+      held_r = held_row[l];
+      held_c = held_col[l];
+      near_bank = (held_bank[l] == 2'd2) ? 2'd0 : held_bank[l] + 2'd1;
+      far_bank = (held_bank[l] == 2'd0) ? 2'd2 : held_bank[l] - 2'd1;
+      for (int e = 0; e < 32; e++) begin
+        near[e] = window[near_bank][e];
+        far[e] = window[far_bank][e];
+      end
+
+      // Rows past the edge wrap around here, but the edge tests drop them.
+      for (int e = 0; e < 32; e++) begin
+        near_below[e] = near[(e + 1) % 32];
+        far_below[e] = far[(e + 1) % 32];
+        far_two_below[e] = far[(e + 2) % 32];
+      end
 
       right = '0;
       down = '0;
@@ -130,11 +174,11 @@ module rdoq_context #(
       right_far = '0;
       down_far = '0;
       if (!start) begin
-        if (c < {1'b0, last}) right = window[near_bank][r[4:0]];
-        if (r < {1'b0, last}) down = window[near_bank][5'(r + 6'd1)];
-        if (r < {1'b0, last} && c < {1'b0, last}) diagonal_next = window[far_bank][5'(r + 6'd1)];
-        if (c + 6'd1 < {1'b0, last}) right_far = window[far_bank][r[4:0]];
-        if (r + 6'd1 < {1'b0, last}) down_far = window[far_bank][5'(r + 6'd2)];
+        if (held_c < held_last) right = near[held_r];
+        if (held_r < held_last) down = near_below[held_r];
+        if (held_r < held_last && held_c < held_last) diagonal_next = far_below[held_r];
+        if ({1'b0, held_c} + 6'd1 < {1'b0, held_last}) right_far = far[held_r];
+        if ({1'b0, held_r} + 6'd1 < {1'b0, held_last}) down_far = far_two_below[held_r];
       end
 
       // A neighbour can be a position of an earlier lane in the same word.
@@ -186,11 +230,13 @@ module rdoq_context #(
       held_row <= '0;
       held_col <= '0;
       held_index <= '0;
+      held_bank <= '0;
     end else begin
       size <= current_size;
       held_row <= advance ? after_row : row;
       held_col <= advance ? after_col : col;
       held_index <= advance ? after_index : index;
+      held_bank <= advance ? after_bank : bank;
     end
   end
 

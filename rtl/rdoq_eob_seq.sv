@@ -368,48 +368,54 @@ module rdoq_eob_seq #(
   end
 
   // SKIP COSTS
-  // One cost unit and one multiplier serve both skip symbols over three cycles
-  // after the first word. The skip CDF stays put until the trial has finished,
-  // because a replay starts only after the commit that follows it.
+  // One cost unit and one multiplier serve both skip symbols over four cycles
+  // after the first word. The probability and the multiplier operand are
+  // registered, so that neither the cost nor the product follows a multiplexer.
+  // The skip CDF stays put until the trial has finished, because a replay
+  // starts only after the commit that follows it.
   logic skip_clk;
-  logic [1:0] skip_step;
+  logic [2:0] skip_step;
   logic [14:0] skip_v0;
+  logic signed [16:0] skip_probability;
   logic [12:0] skip_cost;
   logic [12:0] skip_rate_coded;              // Rskip0
   logic [12:0] skip_rate_zero;               // Rskip1
   logic [27:0] skip_cost_coded;              // Jskip0
   logic [27:0] skip_cost_zero;               // Jskip1
-  logic [12:0] skip_operand;
-  logic [27:0] skip_product;               // (lambda * R) >> 9
+  logic [12:0] skip_operand;                 // Rskip0, then Rskip1
+  logic [27:0] skip_product;                 // (lambda * R) >> 9
 
   always_ff @(posedge clk) begin
-    if (!rst_n) skip_step <= 2'd0;
-    else if (update && e1_first) skip_step <= 2'd1;
-    else if (skip_step != 2'd0) skip_step <= skip_step + 2'd1;
+    if (!rst_n) skip_step <= 3'd0;
+    else if (update && e1_first) skip_step <= 3'd1;
+    else if (skip_step == 3'd4) skip_step <= 3'd0;
+    else if (skip_step != 3'd0) skip_step <= skip_step + 3'd1;
   end
 
   assign skip_v0 = rf_skip[21 * head_skip_ctx_q +: 15];
 
   rdoq_cost u_skip_cost (
-    .probability ((skip_step == 2'd1) ? $signed({2'b0, skip_v0}) : 17'sd32768 - $signed({2'b0, skip_v0})),
+    .probability (skip_probability),
     .cost        (skip_cost)
   );
 
-  assign skip_operand = (skip_step == 2'd2) ? skip_rate_coded : skip_rate_zero;
   assign skip_product = 28'(({24'd0, skip_operand} * {13'd0, head_lambda_q}) >> 9);
 
   rdoq_clock_gate u_skip_gate (
     .clk       (clk),
-    .enable    (skip_step != 2'd0),
+    .enable    (skip_step != 3'd0),
     .scan_en   (scan_en),
     .gated_clk (skip_clk)
   );
 
   always_ff @(posedge skip_clk) begin
-    if (skip_step == 2'd1) skip_rate_coded <= skip_cost;
-    if (skip_step == 2'd2) skip_rate_zero <= skip_cost;
-    if (skip_step == 2'd2) skip_cost_coded <= skip_product;
-    if (skip_step == 2'd3) skip_cost_zero <= skip_product;
+    if (skip_step == 3'd1) skip_probability <= $signed({2'b0, skip_v0});
+    if (skip_step == 3'd2) skip_probability <= 17'sd32768 - $signed({2'b0, skip_v0});
+    if (skip_step == 3'd2) skip_rate_coded <= skip_cost;
+    if (skip_step == 3'd3) skip_rate_zero <= skip_cost;
+    if (skip_step == 3'd2 || skip_step == 3'd3) skip_operand <= skip_cost;
+    if (skip_step == 3'd3) skip_cost_coded <= skip_product;
+    if (skip_step == 3'd4) skip_cost_zero <= skip_product;
   end
 
   // F1 TRIAL TOTALS
@@ -439,6 +445,12 @@ module rdoq_eob_seq #(
   logic keep;
 
   assign finish_fire = finish_pending && result_free;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && finish_fire) begin
+      assert (skip_step == 3'd0);
+    end
+  end
   assign total_code = run_u - run_w + {20'd0, skip_cost_coded};
   assign total_zero = run_u + {20'd0, skip_cost_zero};
   assign coded = run_best && (total_code < total_zero) && !head_bypass_q;

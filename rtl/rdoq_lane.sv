@@ -15,7 +15,7 @@ module rdoq_lane (
 
   // header and shared costs of later stages
   input  logic [12:0] dc_sign_cost,      // word in P2, position 0 only
-  input  logic [15:0] step_p2,           // word in P2
+  input  logic [15:0] step_p3,           // word in P3
   input  logic [15:0] step_s,            // word in S
   input  logic [23:0] lambda_m,          // word in M
 
@@ -49,15 +49,13 @@ module rdoq_lane (
 
   logic [1:0][13:0] value;
 
-  logic [1:0][16:0] r_base_prob;
-  logic [16:0] r_range3_prob;
-  logic [1:0][16:0] r_range_prob;
+  logic [44:0] r_base_cdf;
+  logic [44:0] r_range_cdf;
+  logic [1:0][1:0] r_base_symbol;
+  logic [1:0][1:0] r_range_symbol;
   logic [1:0][16:0] r_eob_prob;
   logic [16:0] r_position_prob;
   logic [16:0] r_extra_prob;
-  logic [1:0][2:0] r_range_threes;       // count of symbol 3 in Rbr
-  logic [1:0] r_range_tail;              // Rbr ends on a symbol below 3
-  logic [1:0][4:0] r_golomb;             // Rgol / 512
   logic r_index_zero;
   logic r_extra_on;
   logic [3:0] r_extra_bits;              // pt - 3
@@ -67,15 +65,12 @@ module rdoq_lane (
   logic [4:0] r_row;
   logic [4:0] r_col;
 
-  logic [1:0][12:0] p1_base_cost;
-  logic [12:0] p1_range3_cost;
-  logic [1:0][12:0] p1_range_cost;
+  logic [1:0][16:0] p1_base_prob;
+  logic [16:0] p1_range3_prob;
+  logic [1:0][16:0] p1_range_prob;
   logic [1:0][12:0] p1_eob_cost;
   logic [12:0] p1_position_cost;
   logic [12:0] p1_extra_cost;
-  logic [1:0][2:0] p1_range_threes;
-  logic [1:0] p1_range_tail;
-  logic [1:0][4:0] p1_golomb;
   logic p1_index_zero;
   logic p1_extra_on;
   logic [3:0] p1_extra_bits;
@@ -85,15 +80,30 @@ module rdoq_lane (
   logic [4:0] p1_row;
   logic [4:0] p1_col;
 
-  logic [1:0][16:0] p2_common;           // Rbr + Rgol + Rsign
   logic [1:0][12:0] p2_base_cost;
+  logic [12:0] p2_range3_cost;
+  logic [1:0][12:0] p2_range_cost;
   logic [1:0][15:0] p2_last_cost;        // end-of-block base cost + Reob
-  logic [29:0] p2_level_step;
+  logic [12:0] p2_sign_cost;
+  logic [1:0][2:0] p2_range_threes;      // count of symbol 3 in Rbr
+  logic [1:0] p2_range_tail;             // Rbr ends on a symbol below 3
+  logic [1:0][4:0] p2_golomb;            // Rgol / 512
+  logic [1:0] p2_nonzero;
   logic [13:0] p2_level;
   logic [17:0] p2_magnitude;
   logic p2_sign;
   logic [4:0] p2_row;
   logic [4:0] p2_col;
+
+  logic [1:0][16:0] p3_common;           // Rbr + Rgol + Rsign
+  logic [1:0][12:0] p3_base_cost;
+  logic [1:0][15:0] p3_last_cost;
+  logic [29:0] p3_level_step;
+  logic [13:0] p3_level;
+  logic [17:0] p3_magnitude;
+  logic p3_sign;
+  logic [4:0] p3_row;
+  logic [4:0] p3_col;
 
   logic [1:0][16:0] s_rate;
   logic [1:0][16:0] s_last_rate;
@@ -142,22 +152,36 @@ module rdoq_lane (
     return position;
   endfunction
 
+  // Rbr = threes * cost(3) + cost(tail) for t = v - 3 below 12, as {threes, tail, tail symbol}
+  function automatic logic [5:0] range_split(input logic [13:0] v);
+    logic [3:0] excess;
+    logic [1:0] symbol;
+    excess = 4'(v - 14'd3);
+    symbol = 2'(excess % 4'd3);
+    if (v < 14'd3) return {3'd0, 1'b0, symbol};
+    if (v > 14'd14) return {3'd4, 1'b0, symbol};
+    return {3'(excess / 4'd3), 1'b1, symbol};
+  endfunction
+
+  function automatic logic [4:0] golomb(input logic [13:0] v);
+    return (v < 14'd15) ? 5'd0 : {leading_one(v - 14'd14), 1'b1};
+  endfunction
+
   // R STAGE
+  // The lane registers the register-file words untouched, because they arrive
+  // late in the cycle. The small CDFs come straight from flops and are used here.
   assign rf_base_ctx = ctx_base;
   assign rf_range_ctx = ctx_range;
   assign value[0] = level;
   assign value[1] = level - 14'd1;
 
-  logic [1:0][16:0] r_base_prob_next;
-  logic [1:0][16:0] r_range_prob_next;
   logic [1:0][16:0] r_eob_prob_next;
   logic [16:0] r_position_prob_next;
   logic [16:0] r_extra_prob_next;
   logic r_extra_on_next;
   logic [3:0] r_extra_bits_next;
-  logic [1:0][2:0] r_range_threes_next;
-  logic [1:0] r_range_tail_next;
-  logic [1:0][4:0] r_golomb_next;
+  logic [1:0][5:0] split;
+  logic [1:0][5:0] p1_split;
 
   always_comb begin
     logic [1:0] size_code;
@@ -203,47 +227,28 @@ module rdoq_lane (
 
     for (int v = 0; v < 2; v++) begin
       logic [1:0] eob_symbol;
-      logic [3:0] excess;
-      logic [13:0] golomb_base;
-
-      r_base_prob_next[v] = probability4(rf_base_cdf, capped(value[v]));
-
       eob_symbol = capped(value[v]) - 2'd1;
       case (eob_symbol)
         2'd0: r_eob_prob_next[v] = difference({1'b0, eob_cdf[14:0]}, 16'd0);
         2'd1: r_eob_prob_next[v] = difference({1'b0, eob_cdf[29:15]}, {1'b0, eob_cdf[14:0]});
         default: r_eob_prob_next[v] = difference(16'd32768, {1'b0, eob_cdf[29:15]});
       endcase
-
-      // Rbr = threes * cost(3) + cost(tail) for t = v - 3 below 12
-      excess = 4'(value[v] - 14'd3);
-      r_range_prob_next[v] = probability4(rf_range_cdf, 2'(excess % 4'd3));
-      if (value[v] < 14'd3) begin
-        r_range_threes_next[v] = 3'd0;
-        r_range_tail_next[v] = 1'b0;
-      end else if (value[v] > 14'd14) begin
-        r_range_threes_next[v] = 3'd4;
-        r_range_tail_next[v] = 1'b0;
-      end else begin
-        r_range_threes_next[v] = 3'(excess / 4'd3);
-        r_range_tail_next[v] = 1'b1;
-      end
-
-      golomb_base = value[v] - 14'd14;
-      r_golomb_next[v] = (value[v] < 14'd15) ? 5'd0 : {leading_one(golomb_base), 1'b1};
     end
   end
 
+  assign split[0] = range_split(value[0]);
+  assign split[1] = range_split(value[1]);
+
   always_ff @(posedge clk) begin
-    r_base_prob <= r_base_prob_next;
-    r_range3_prob <= probability4(rf_range_cdf, 2'd3);
-    r_range_prob <= r_range_prob_next;
+    r_base_cdf <= rf_base_cdf;
+    r_range_cdf <= rf_range_cdf;
+    for (int v = 0; v < 2; v++) begin
+      r_base_symbol[v] <= capped(value[v]);
+      r_range_symbol[v] <= split[v][1:0];
+    end
     r_eob_prob <= r_eob_prob_next;
     r_position_prob <= r_position_prob_next;
     r_extra_prob <= r_extra_prob_next;
-    r_range_threes <= r_range_threes_next;
-    r_range_tail <= r_range_tail_next;
-    r_golomb <= r_golomb_next;
     r_index_zero <= (index == 11'd0);
     r_extra_on <= r_extra_on_next;
     r_extra_bits <= r_extra_bits_next;
@@ -254,33 +259,17 @@ module rdoq_lane (
     r_col <= col;
   end
 
-  // P1 SYMBOL COSTS
-  logic [1:0][12:0] base_cost;
-  logic [12:0] range3_cost;
-  logic [1:0][12:0] range_cost;
+  // P1 PROBABILITIES AND END-OF-BLOCK COSTS
   logic [1:0][12:0] eob_cost;
   logic [12:0] position_cost;
   logic [12:0] extra_cost;
 
-  for (genvar v = 0; v < 2; v++) begin : g_pair_cost
-    rdoq_cost u_base_cost (
-      .probability (r_base_prob[v]),
-      .cost        (base_cost[v])
-    );
-    rdoq_cost u_range_cost (
-      .probability (r_range_prob[v]),
-      .cost        (range_cost[v])
-    );
+  for (genvar v = 0; v < 2; v++) begin : g_eob_cost
     rdoq_cost u_eob_cost (
       .probability (r_eob_prob[v]),
       .cost        (eob_cost[v])
     );
   end
-
-  rdoq_cost u_range3_cost (
-    .probability (r_range3_prob),
-    .cost        (range3_cost)
-  );
 
   rdoq_cost u_position_cost (
     .probability (r_position_prob),
@@ -293,15 +282,14 @@ module rdoq_lane (
   );
 
   always_ff @(posedge clk) begin
-    p1_base_cost <= base_cost;
-    p1_range3_cost <= range3_cost;
-    p1_range_cost <= range_cost;
+    for (int v = 0; v < 2; v++) begin
+      p1_base_prob[v] <= probability4(r_base_cdf, r_base_symbol[v]);
+      p1_range_prob[v] <= probability4(r_range_cdf, r_range_symbol[v]);
+    end
+    p1_range3_prob <= probability4(r_range_cdf, 2'd3);
     p1_eob_cost <= eob_cost;
     p1_position_cost <= position_cost;
     p1_extra_cost <= extra_cost;
-    p1_range_threes <= r_range_threes;
-    p1_range_tail <= r_range_tail;
-    p1_golomb <= r_golomb;
     p1_index_zero <= r_index_zero;
     p1_extra_on <= r_extra_on;
     p1_extra_bits <= r_extra_bits;
@@ -312,43 +300,57 @@ module rdoq_lane (
     p1_col <= r_col;
   end
 
-  // P2 PARTIAL SUMS AND L * STEP
-  logic [1:0][16:0] common;
+  // P2 SYMBOL COSTS
+  logic [1:0][12:0] base_cost;
+  logic [12:0] range3_cost;
+  logic [1:0][12:0] range_cost;
   logic [1:0][15:0] last_cost;
+  logic [1:0][13:0] p1_value;
+
+  for (genvar v = 0; v < 2; v++) begin : g_pair_cost
+    rdoq_cost u_base_cost (
+      .probability (p1_base_prob[v]),
+      .cost        (base_cost[v])
+    );
+    rdoq_cost u_range_cost (
+      .probability (p1_range_prob[v]),
+      .cost        (range_cost[v])
+    );
+  end
+
+  rdoq_cost u_range3_cost (
+    .probability (p1_range3_prob),
+    .cost        (range3_cost)
+  );
+
+  assign p1_value[0] = p1_level;
+  assign p1_value[1] = p1_level - 14'd1;
+  assign p1_split[0] = range_split(p1_value[0]);
+  assign p1_split[1] = range_split(p1_value[1]);
 
   always_comb begin
     logic [15:0] eob_position_rate;
-    logic [12:0] sign_cost;
-    logic [1:0][13:0] p1_value;
-    p1_value[0] = p1_level;
-    p1_value[1] = p1_level - 14'd1;
-    sign_cost = p1_index_zero ? dc_sign_cost : 13'd512;
     eob_position_rate = {3'd0, p1_position_cost};
     if (p1_extra_on) begin
       eob_position_rate = eob_position_rate + {3'd0, p1_extra_cost} + {3'd0, p1_extra_bits, 9'd0};
     end
     for (int v = 0; v < 2; v++) begin
-      logic [16:0] threes;
-      case (p1_range_threes[v])
-        3'd0: threes = 17'd0;
-        3'd1: threes = {4'd0, p1_range3_cost};
-        3'd2: threes = {3'd0, p1_range3_cost, 1'b0};
-        3'd3: threes = {4'd0, p1_range3_cost} + {3'd0, p1_range3_cost, 1'b0};
-        default: threes = {2'd0, p1_range3_cost, 2'b0};
-      endcase
-      common[v] = threes
-                + (p1_range_tail[v] ? {4'd0, p1_range_cost[v]} : 17'd0)
-                + {3'd0, p1_golomb[v], 9'd0}
-                + ((p1_value[v] != 14'd0) ? {4'd0, sign_cost} : 17'd0);
       last_cost[v] = {3'd0, p1_eob_cost[v]} + eob_position_rate;
     end
   end
 
   always_ff @(posedge clk) begin
-    p2_common <= common;
-    p2_base_cost <= p1_base_cost;
+    p2_base_cost <= base_cost;
+    p2_range3_cost <= range3_cost;
+    p2_range_cost <= range_cost;
     p2_last_cost <= last_cost;
-    p2_level_step <= p1_level * step_p2;
+    p2_sign_cost <= p1_index_zero ? dc_sign_cost : 13'd512;
+    for (int v = 0; v < 2; v++) begin
+      p2_range_threes[v] <= p1_split[v][5:3];
+      p2_range_tail[v] <= p1_split[v][2];
+      p2_golomb[v] <= golomb(p1_value[v]);
+      p2_nonzero[v] <= (p1_value[v] != 14'd0);
+    end
     p2_level <= p1_level;
     p2_magnitude <= p1_magnitude;
     p2_sign <= p1_sign;
@@ -356,31 +358,69 @@ module rdoq_lane (
     p2_col <= p1_col;
   end
 
-  // S RATE SUMS AND ERRORS
-  logic signed [31:0] error_l;
-  logic signed [31:0] error_l1;
+  // P3 PARTIAL SUMS AND L * STEP
+  logic [1:0][16:0] common;
 
-  function automatic logic [17:0] saturated(input logic signed [31:0] e);
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      logic [16:0] threes;
+      case (p2_range_threes[v])
+        3'd0: threes = 17'd0;
+        3'd1: threes = {4'd0, p2_range3_cost};
+        3'd2: threes = {3'd0, p2_range3_cost, 1'b0};
+        3'd3: threes = {4'd0, p2_range3_cost} + {3'd0, p2_range3_cost, 1'b0};
+        default: threes = {2'd0, p2_range3_cost, 2'b0};
+      endcase
+      common[v] = threes
+                + (p2_range_tail[v] ? {4'd0, p2_range_cost[v]} : 17'd0)
+                + {3'd0, p2_golomb[v], 9'd0}
+                + (p2_nonzero[v] ? {4'd0, p2_sign_cost} : 17'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p3_common <= common;
+    p3_base_cost <= p2_base_cost;
+    p3_last_cost <= p2_last_cost;
+    p3_level_step <= p2_level * step_p3;
+    p3_level <= p2_level;
+    p3_magnitude <= p2_magnitude;
+    p3_sign <= p2_sign;
+    p3_row <= p2_row;
+    p3_col <= p2_col;
+  end
+
+  // S RATE SUMS AND ERRORS
+  // Each error is formed with both signs at once, so that its magnitude needs
+  // no negation after the sum.
+  logic signed [31:0] error_l;           // a - L * step
+  logic signed [31:0] error_l1;          // a - (L - 1) * step
+  logic signed [31:0] negated_l;
+  logic signed [31:0] negated_l1;
+
+  function automatic logic [17:0] saturated(input logic signed [31:0] e, input logic signed [31:0] negated);
     logic [31:0] size_of;
-    size_of = e[31] ? 32'(-e) : 32'(e);
-    return (size_of > 32'd262143) ? 18'd262143 : size_of[17:0];
+    size_of = e[31] ? 32'(negated) : 32'(e);
+    return (size_of[31:18] != 14'd0) ? 18'd262143 : size_of[17:0];
   endfunction
 
-  assign error_l = $signed({14'd0, p2_magnitude}) - $signed({2'd0, p2_level_step});
-  assign error_l1 = $signed({14'd0, p2_magnitude}) + $signed({16'd0, step_s}) - $signed({2'd0, p2_level_step});
+  assign error_l = $signed({14'd0, p3_magnitude}) - $signed({2'd0, p3_level_step});
+  assign error_l1 = $signed({14'd0, p3_magnitude}) + $signed({16'd0, step_s}) - $signed({2'd0, p3_level_step});
+  assign negated_l = $signed({2'd0, p3_level_step}) - $signed({14'd0, p3_magnitude});
+  assign negated_l1 = $signed({2'd0, p3_level_step}) - $signed({14'd0, p3_magnitude}) - $signed({16'd0, step_s});
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 2; v++) begin
-      s_rate[v] <= {4'd0, p2_base_cost[v]} + p2_common[v];
-      s_last_rate[v] <= {1'b0, p2_last_cost[v]} + p2_common[v];
+      s_rate[v] <= {4'd0, p3_base_cost[v]} + p3_common[v];
+      s_last_rate[v] <= {1'b0, p3_last_cost[v]} + p3_common[v];
     end
-    s_error[0] <= saturated(error_l);
-    s_error[1] <= saturated(error_l1);
-    s_level <= p2_level;
-    s_magnitude <= p2_magnitude;
-    s_sign <= p2_sign;
-    s_row <= p2_row;
-    s_col <= p2_col;
+    s_error[0] <= saturated(error_l, negated_l);
+    s_error[1] <= saturated(error_l1, negated_l1);
+    s_level <= p3_level;
+    s_magnitude <= p3_magnitude;
+    s_sign <= p3_sign;
+    s_row <= p3_row;
+    s_col <= p3_col;
   end
 
   // M SQUARES AND LAMBDA PRODUCTS
@@ -415,7 +455,11 @@ module rdoq_lane (
   end
 
   // J COSTS AND CHOICE
+  // The choice takes the sign of one sum of all six terms of both costs, rather
+  // than comparing the two costs after their own carries.
   logic [3:0][36:0] cost_j;              // J(L), J(L-1), Jlast(L), Jlast(L-1)
+  logic signed [38:0] margin_a;          // J(L-1) - J(L)
+  logic signed [38:0] margin_b;          // Jlast(L-1) - Jlast(L)
   logic choose_a;
   logic choose_b;
 
@@ -425,8 +469,15 @@ module rdoq_lane (
     end
   end
 
-  assign choose_a = (m_level != 14'd0) && (cost_j[1] < cost_j[0]);
-  assign choose_b = (m_level > 14'd1) && (cost_j[3] < cost_j[2]);
+  assign margin_a = $signed({3'd0, m_distortion[1]}) - $signed({3'd0, m_distortion[0]})
+                  + $signed({19'd0, m_product_low[1]}) - $signed({19'd0, m_product_low[0]})
+                  + $signed({7'd0, m_product_high[1], 3'd0}) - $signed({7'd0, m_product_high[0], 3'd0});
+  assign margin_b = $signed({3'd0, m_distortion[1]}) - $signed({3'd0, m_distortion[0]})
+                  + $signed({19'd0, m_product_low[3]}) - $signed({19'd0, m_product_low[2]})
+                  + $signed({7'd0, m_product_high[3], 3'd0}) - $signed({7'd0, m_product_high[2], 3'd0});
+
+  assign choose_a = (m_level != 14'd0) && (margin_a < 39'sd0);
+  assign choose_b = (m_level > 14'd1) && (margin_b < 39'sd0);
 
   always_ff @(posedge clk) begin
     cost_a <= choose_a ? cost_j[1] : cost_j[0];

@@ -83,7 +83,7 @@ module rdoq_trial_pipe #(
   // TRIAL HEADER TABLE
   // The header fields of a trial are written into one of two slots when its
   // first word is issued, and every word carries its slot. A slot is reused two
-  // trials later, when every word of its trial has passed M, the last stage
+  // trials later, when every word of its trial has passed S, the last stage
   // that reads a slot for every word. Later uses copy the fields at the first word.
   logic [16:0] header_recip [2];
   logic [15:0] header_step [2];
@@ -168,6 +168,7 @@ module rdoq_trial_pipe #(
   logic r_valid;
   logic p1_valid;
   logic p2_valid;
+  logic p3_valid;
   logic s_valid;
   logic m_valid;
   logic j_valid;
@@ -178,6 +179,7 @@ module rdoq_trial_pipe #(
   control_t r_control;
   control_t p1_control;
   control_t p2_control;
+  control_t p3_control;
   control_t s_control;
   control_t m_control;
   control_t j_control;
@@ -185,9 +187,9 @@ module rdoq_trial_pipe #(
   logic c_bypass;                            // header of the word in R
   logic [2:0] c_size;
   logic [1:0] c_dc_ctx;
+  logic [2:0] q3_size;
 
   assign c_bypass = header_bypass[c_control.slot];
-  assign c_size = header_size[c_control.slot];
   assign c_dc_ctx = header_dc_ctx[c_control.slot];
 
   logic front_clk;
@@ -216,7 +218,7 @@ module rdoq_trial_pipe #(
 
   rdoq_clock_gate u_back_gate (
     .clk       (clk),
-    .enable    (back_advance && (c_valid || r_valid || p1_valid || p2_valid || s_valid || m_valid)),
+    .enable    (back_advance && (c_valid || r_valid || p1_valid || p2_valid || p3_valid || s_valid || m_valid)),
     .scan_en   (scan_en),
     .gated_clk (back_clk)
   );
@@ -240,6 +242,7 @@ module rdoq_trial_pipe #(
       r_valid <= 1'b0;
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
+      p3_valid <= 1'b0;
       s_valid <= 1'b0;
       m_valid <= 1'b0;
       j_valid <= 1'b0;
@@ -247,7 +250,8 @@ module rdoq_trial_pipe #(
       r_valid <= release_word;
       p1_valid <= r_valid;
       p2_valid <= p1_valid;
-      s_valid <= p2_valid;
+      p3_valid <= p2_valid;
+      s_valid <= p3_valid;
       m_valid <= s_valid;
       j_valid <= m_valid;
     end
@@ -262,15 +266,31 @@ module rdoq_trial_pipe #(
     q2_control <= q1_control;
     q3_control <= q2_control;
     c_control <= q3_control;
+    q3_size <= header_size[q2_control.slot];
+    c_size <= q3_size;
   end
 
   always_ff @(posedge back_clk) begin
     r_control <= c_control;
     p1_control <= r_control;
     p2_control <= p1_control;
-    s_control <= p2_control;
+    p3_control <= p2_control;
+    s_control <= p3_control;
     m_control <= s_control;
     j_control <= m_control;
+  end
+
+  // STEP AND LAMBDA
+  // The lanes take step and lambda from registers rather than from the header
+  // slots, because the slot multiplexer ahead of their multipliers costs too much.
+  logic [15:0] p2_step;                      // word in P3
+  logic [15:0] p3_step;                      // word in S
+  logic [23:0] s_lambda;                     // word in M
+
+  always_ff @(posedge back_clk) begin
+    p2_step <= header_step[p1_control.slot];
+    p3_step <= p2_step;
+    s_lambda <= header_lambda[p3_control.slot];
   end
 
   // Q1 TO Q3 QUANTIZER
@@ -305,11 +325,9 @@ module rdoq_trial_pipe #(
   logic [LANES-1:0][10:0] ctx_index;
   logic [LANES-1:0][4:0] ctx_row;
   logic [LANES-1:0][4:0] ctx_col;
-  logic [2:0] q3_size;
   logic [1:0] q3_size_code;
   logic [4:0] q3_edge;
 
-  assign q3_size = header_size[q3_control.slot];
   assign q3_size_code = (q3_size > 3'd3) ? 2'd3 : q3_size[1:0];
   assign q3_edge = 5'((6'd4 << q3_size_code) - 6'd1);
 
@@ -401,9 +419,9 @@ module rdoq_trial_pipe #(
       .col          (c_col[l]),
       .size         (c_size),
       .dc_sign_cost (p1_dc_cost),
-      .step_p2      (header_step[p1_control.slot]),
-      .step_s       (header_step[p2_control.slot]),
-      .lambda_m     (header_lambda[s_control.slot]),
+      .step_p3      (p2_step),
+      .step_s       (p3_step),
+      .lambda_m     (s_lambda),
       .rf_base_ctx  (rf_base_ctx[l]),
       .rf_base_cdf  (rf_base_cdf[l]),
       .rf_range_ctx (rf_range_ctx[l]),
@@ -508,17 +526,17 @@ module rdoq_trial_pipe #(
   );
 
   assign trial_idle = !(q1_valid || q2_valid || q3_valid || c_valid)
-                   && !(r_valid || p1_valid || p2_valid || s_valid || m_valid || j_valid)
+                   && !(r_valid || p1_valid || p2_valid || p3_valid || s_valid || m_valid || j_valid)
                    && sequencer_idle;
 
   // COMMIT-TO-COST BOUND
   // The word waiting in R when cdf_ok rises must have its costs in J after at
-  // most six cycles in which the back moves, which leaves two of the eight
+  // most seven cycles in which the back moves, which leaves one of the eight
   // cycles of the commit-to-cost loop to the register file.
   logic cdf_ok_before;
   logic loop_start;
   logic loop_wait;                           // the word is still in R
-  logic [5:0] loop_token;                    // the word in R, P1, P2, S, M, J
+  logic [6:0] loop_token;                    // the word in R, P1, P2, P3, S, M, J
   logic [3:0] loop_count;
 
   assign loop_start = cdf_ok && !cdf_ok_before && hold_need && !loop_wait && (loop_token == '0);
@@ -532,11 +550,11 @@ module rdoq_trial_pipe #(
     end else begin
       cdf_ok_before <= cdf_ok;
       loop_wait <= (loop_start || loop_wait) && !release_word;
-      if (back_advance) loop_token <= {loop_token[4:0], (loop_start || loop_wait) && release_word};
+      if (back_advance) loop_token <= {loop_token[5:0], (loop_start || loop_wait) && release_word};
       if (loop_start) loop_count <= {3'd0, back_advance};
       else if ((loop_wait || loop_token != '0) && back_advance && loop_count != 4'd15) loop_count <= loop_count + 4'd1;
-      if (loop_token[5]) begin
-        assert (loop_count <= 4'd6);
+      if (loop_token[6]) begin
+        assert (loop_count <= 4'd7);
       end
     end
   end
