@@ -36,7 +36,7 @@ module rdoq_adapt (
   localparam logic [2:0] KIND_SKIP = 3'd5;
   localparam logic [2:0] KIND_DC_SIGN = 3'd6;
 
-  // Three 21-bit CDFs share a misc word; context x sits in word x/3, slot x mod 3.
+  // Three 21-bit CDFs share a misc word, with context x in word x/3 and slot x mod 3.
   function automatic logic [2:0] word_of(input logic [3:0] context_index);
     if (context_index >= 4'd12)
       word_of = 3'd4;
@@ -77,8 +77,6 @@ module rdoq_adapt (
   logic [1:0]   update_slot;
   logic [1:0]   update_sram;
   logic [4:0]   update_index;
-  logic [5:0]   update_count;     // counter after this symbol
-  logic [2:0]   update_rate;
   logic [155:0] operand;
   logic         write_stage_valid;
   logic         write_last;
@@ -101,11 +99,7 @@ module rdoq_adapt (
   logic [155:0] operand_next;
   logic [1:0]   sram_next;
   logic [4:0]   index_next;
-  logic [5:0]   count_read;
-  logic [5:0]   count_now;
-  logic [5:0]   count_after;
   logic [3:0]   value_count_next;  // N - 1
-  logic [2:0]   rate_next;
 
   assign last_part = set_size[2] || set_size[1:0] == 2'd3 ? 2'd2 : 2'd1;
   assign symbol_ready = !(update_valid && update_kind == KIND_EOB_POS && update_part != last_part);
@@ -154,24 +148,6 @@ module rdoq_adapt (
 
   assign operand_next = {adapt_eob_pos, operand_low};
 
-  // The counter sits above the last value, at bit 15 (N - 1) of the CDF.
-  always_comb begin
-    case (symbol_kind)
-      KIND_BASE, KIND_RANGE: count_read = operand_next[50:45];
-      KIND_EOB_BASE: count_read = operand_next[35:30];
-      KIND_EOB_POS: begin
-        case (last_part == 2'd2 ? 2'd3 : set_size[1:0])
-          2'd0: count_read = operand_next[65:60];
-          2'd1: count_read = operand_next[95:90];
-          2'd2: count_read = operand_next[125:120];
-          default: count_read = operand_next[155:150];
-        endcase
-      end
-      default: count_read = operand_next[21*symbol_slot+15 +: 6];
-    endcase
-  end
-
-  // A chained symbol counts on from the counter the update stage is writing.
   always_comb begin
     case (symbol_kind)
       KIND_BASE, KIND_RANGE: value_count_next = 4'd3;
@@ -181,10 +157,6 @@ module rdoq_adapt (
     endcase
   end
 
-  assign count_now = chain ? update_count : count_read;
-  assign count_after = count_now + 6'(count_now < 6'd32);
-  assign rate_next = 3'd3 + 3'(count_now[5:4] != 2'd0) + 3'(count_now[5])
-                     + (value_count_next >= 4'd3 ? 3'd2 : 3'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,13 +190,41 @@ module rdoq_adapt (
     update_slot <= symbol_slot;
     update_sram <= sram_next;
     update_index <= index_next;
-    update_count <= count_after;
-    update_rate <= rate_next;
     value_count <= value_count_next;
     operand <= operand_next;
   end
 
   // UPDATE STAGE
+  // The counter is taken from the operand here rather than in the read stage,
+  // which ends on the register file multiplexers. It sits above the last
+  // value, at bit 15 (N - 1) of the CDF. A chained symbol counts on from the
+  // base or range CDF in the write stage.
+  logic [5:0]   count_read;
+  logic [5:0]   count_now;
+  logic [5:0]   count_after;
+  logic [2:0]   update_rate;
+
+  always_comb begin
+    case (update_kind)
+      KIND_BASE, KIND_RANGE: count_read = operand[50:45];
+      KIND_EOB_BASE: count_read = operand[35:30];
+      KIND_EOB_POS: begin
+        case (last_part == 2'd2 ? 2'd3 : set_size[1:0])
+          2'd0: count_read = operand[65:60];
+          2'd1: count_read = operand[95:90];
+          2'd2: count_read = operand[125:120];
+          default: count_read = operand[155:150];
+        endcase
+      end
+      default: count_read = operand[21*update_slot+15 +: 6];
+    endcase
+  end
+
+  assign count_now = update_chain ? write_word[50:45] : count_read;
+  assign count_after = count_now + 6'(count_now < 6'd32);
+  assign update_rate = 3'd3 + 3'(count_now[5:4] != 2'd0) + 3'(count_now[5])
+                       + (value_count >= 4'd3 ? 3'd2 : 3'd1);
+
   // The end-of-block position CDF is updated one misc word a cycle. Part j
   // covers value slots 4j to 4j+4, which start at bit 60j.
   logic [74:0]  window;
@@ -254,7 +254,7 @@ module rdoq_adapt (
         updated[15*unit +: 15] = adapt_value(window[15*unit +: 15],
                                              first_slot + 4'(unit) < update_value, update_rate);
       else if (first_slot + 4'(unit) == value_count)
-        updated[15*unit +: 15] = {9'd0, update_count};
+        updated[15*unit +: 15] = {9'd0, count_after};
       else
         updated[15*unit +: 15] = 15'd0;
     end
@@ -266,9 +266,15 @@ module rdoq_adapt (
 
   assign updated_padded = {64'd0, updated};
 
+  // Written as a case: Yosys's read of the indexed part-select assignment
+  // cleared the other slots, so the netlist differed from the RTL.
   always_comb begin
     shared_word = operand[62:0];
-    shared_word[21*update_slot +: 21] = updated[20:0];
+    case (update_slot)
+      2'd0: shared_word[20:0] = updated[20:0];
+      2'd1: shared_word[41:21] = updated[20:0];
+      default: shared_word[62:42] = updated[20:0];
+    endcase
   end
 
   assign word_next = update_shared ? {1'b0, shared_word} : updated_padded[4*update_part +: 64];
