@@ -68,6 +68,7 @@ module rdoq_adapt (
   // STAGE REGISTERS
   logic         update_valid;
   logic [1:0]   update_part;      // misc word of an end-of-block position CDF
+  logic         update_hold;      // more parts to come
   logic [2:0]   update_kind;
   logic [4:0]   update_context;
   logic [3:0]   update_value;
@@ -102,7 +103,7 @@ module rdoq_adapt (
   logic [3:0]   value_count_next;  // N - 1
 
   assign last_part = set_size[2] || set_size[1:0] == 2'd3 ? 2'd2 : 2'd1;
-  assign symbol_ready = !(update_valid && update_kind == KIND_EOB_POS && update_part != last_part);
+  assign symbol_ready = !update_hold;
   assign advance = symbol_valid && symbol_ready;
 
   assign chainable = symbol_kind == KIND_BASE || symbol_kind == KIND_RANGE;
@@ -157,16 +158,18 @@ module rdoq_adapt (
     endcase
   end
 
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
       update_part <= 2'd0;
+      update_hold <= 1'b0;
     end else if (symbol_ready) begin
       update_valid <= symbol_valid;
       update_part <= 2'd0;
+      update_hold <= symbol_valid && symbol_kind == KIND_EOB_POS;
     end else begin
       update_part <= update_part + 2'd1;
+      update_hold <= update_part + 2'd1 != last_part;
     end
   end
 
@@ -314,6 +317,7 @@ module rdoq_adapt (
     if (rst_n) begin
       assert (!(update_valid && update_last && update_kind == KIND_EOB_POS));
       assert (!(update_valid && update_kind != KIND_EOB_POS && update_part != 2'd0));
+      assert (update_hold == (update_valid && update_kind == KIND_EOB_POS && update_part != last_part));
       assert (!symbol_valid || symbol_kind <= KIND_DC_SIGN);
     end
   end

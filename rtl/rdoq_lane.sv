@@ -242,10 +242,10 @@ module rdoq_lane (
   always_ff @(posedge clk) begin
     r_base_cdf <= rf_base_cdf;
     r_range_cdf <= rf_range_cdf;
-    for (int v = 0; v < 2; v++) begin
-      r_base_symbol[v] <= capped(value[v]);
-      r_range_symbol[v] <= split[v][1:0];
-    end
+    r_base_symbol[0] <= capped(value[0]);
+    r_base_symbol[1] <= capped(value[1]);
+    r_range_symbol[0] <= split[0][1:0];
+    r_range_symbol[1] <= split[1][1:0];
     r_eob_prob <= r_eob_prob_next;
     r_position_prob <= r_position_prob_next;
     r_extra_prob <= r_extra_prob_next;
@@ -345,12 +345,14 @@ module rdoq_lane (
     p2_range_cost <= range_cost;
     p2_last_cost <= last_cost;
     p2_sign_cost <= p1_index_zero ? dc_sign_cost : 13'd512;
-    for (int v = 0; v < 2; v++) begin
-      p2_range_threes[v] <= p1_split[v][5:3];
-      p2_range_tail[v] <= p1_split[v][2];
-      p2_golomb[v] <= golomb(p1_value[v]);
-      p2_nonzero[v] <= (p1_value[v] != 14'd0);
-    end
+    p2_range_threes[0] <= p1_split[0][5:3];
+    p2_range_threes[1] <= p1_split[1][5:3];
+    p2_range_tail[0] <= p1_split[0][2];
+    p2_range_tail[1] <= p1_split[1][2];
+    p2_golomb[0] <= golomb(p1_value[0]);
+    p2_golomb[1] <= golomb(p1_value[1]);
+    p2_nonzero[0] <= (p1_value[0] != 14'd0);
+    p2_nonzero[1] <= (p1_value[1] != 14'd0);
     p2_level <= p1_level;
     p2_magnitude <= p1_magnitude;
     p2_sign <= p1_sign;

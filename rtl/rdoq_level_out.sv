@@ -94,14 +94,8 @@ module rdoq_level_out (
 
   always_ff @(posedge clk) begin
     if (commit_take) begin
-      descriptor[descriptor_write].eob <= commit_eob;
-      descriptor[descriptor_write].last_level <= commit_last_level;
-      descriptor[descriptor_write].size <= commit_size;
-      descriptor[descriptor_write].plane <= commit_plane;
-      descriptor[descriptor_write].tag <= commit_tag;
-      descriptor[descriptor_write].cul_level <= commit_cul_level;
-      descriptor[descriptor_write].dc_cat <= commit_dc_cat;
-      descriptor[descriptor_write].buffer <= kept_buffer;
+      descriptor[descriptor_write] <= {commit_eob, commit_last_level, commit_size, commit_plane,
+                                       commit_tag, commit_cul_level, commit_dc_cat, kept_buffer};
     end
   end
 

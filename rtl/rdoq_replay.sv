@@ -242,43 +242,46 @@ module rdoq_replay (
   end
 
   // POSITION WALK
-  logic [10:0] positions_left;    // positions not yet started, the current one included
-  logic        first_position;
+  // The context unit walks one position ahead of the symbols, and each
+  // position's contexts and level class are registered before its symbols are
+  // formed. This keeps the context logic out of the symbol registers.
+  logic [10:0] walk_left;          // positions not yet walked
+  logic        walk_first;
+  logic        walk_advance;
   logic [13:0] level;
-  logic        level_ready;
-  logic [3:0]  range_left;
-  logic [1:0]  range_count;
-  logic [4:0]  range_context;
-  logic [1:0]  range_symbol;
-  logic        range_done;
-  logic        walk_done;         // the position just finished was k = 0
+  logic [13:0] level_less_three;
   logic [4:0]  context_base;
   logic [4:0]  context_range;
-  logic        context_start;
-  logic        context_advance;
-  logic [13:0] level_less_three;
+  logic        position_consume;
+  logic        position_valid;
+  logic        position_first;
+  logic        position_last;    // k = 0
+  logic [1:0]  position_class;   // min(level, 3)
+  logic [3:0]  position_range;   // min(level - 3, 12)
+  logic [4:0]  position_base_context;
+  logic [4:0]  position_range_context;
+  logic        position_clk;
 
-  assign level = first_position ? last_level : head_levels[14*slot +: 14];
-  assign level_ready = first_position || head_valid;
+  assign level = walk_first ? last_level : head_levels[14*slot +: 14];
   assign level_less_three = level - 14'd3;
-  assign range_symbol = range_left > 4'd3 ? 2'd3 : range_left[1:0];
-  assign range_done = range_symbol != 2'd3 || range_count == 2'd3;
-  assign context_start = emit && phase == PHASE_LEVEL && first_position;
-  assign context_advance = emit && phase == PHASE_LEVEL;
-  assign pop = context_advance && !first_position && slot == 2'd3;
+  assign walk_advance = walk_left != 11'd0 && (walk_first || head_valid)
+                        && (!position_valid || position_consume);
+  assign pop = walk_advance && !walk_first && slot == 2'd3;
 
+  // Start comes straight from a flop. The position register is empty after
+  // a commit, so the first position is always walked in the cycle after it.
   rdoq_context #(
     .LANES (1)
   ) u_context (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .start       (context_start),
+    .start       (walk_first),
     .start_size  (size),
     .start_index (eob_less_one),
     .start_row   (last_row),
     .start_col   (last_col),
-    .advance     (context_advance),
+    .advance     (walk_advance),
     .level       (level),
     .ctx_base    (context_base),
     .ctx_range   (context_range),
@@ -289,8 +292,55 @@ module rdoq_replay (
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_left <= 11'd0;
+      walk_first <= 1'b0;
+      slot <= 2'd0;
+    end else if (accept && commit_kept) begin
+      walk_left <= commit_eob;
+      walk_first <= commit_eob != 11'd0;
+      slot <= first_after[1:0];
+    end else if (walk_advance) begin
+      walk_left <= walk_left - 11'd1;
+      walk_first <= 1'b0;
+      if (!walk_first)
+        slot <= slot + 2'd1;
+    end
+  end
+
+  // POSITION REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      position_valid <= 1'b0;
+    else if (walk_advance)
+      position_valid <= 1'b1;
+    else if (position_consume)
+      position_valid <= 1'b0;
+  end
+
+  rdoq_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (walk_advance),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    position_first <= walk_first;
+    position_last <= walk_left == 11'd1;
+    position_class <= level >= 14'd3 ? 2'd3 : level[1:0];
+    position_range <= level_less_three > 14'd12 ? 4'd12 : level_less_three[3:0];
+    position_base_context <= context_base;
+    position_range_context <= context_range;
+  end
+
   // SYMBOL SELECTION
   logic       can_load;
+  logic [3:0] range_left;
+  logic [1:0] range_count;
+  logic [1:0] range_symbol;
+  logic       range_done;
   logic [2:0] next_kind;
   logic [4:0] next_context;
   logic [3:0] next_value;
@@ -298,7 +348,10 @@ module rdoq_replay (
   phase_t     next_phase;
 
   assign can_load = !symbol_valid || symbol_ready;
-  assign walk_done = positions_left == 11'd0;
+  assign range_symbol = range_left > 4'd3 ? 2'd3 : range_left[1:0];
+  assign range_done = range_symbol != 2'd3 || range_count == 2'd3;
+  assign position_consume = emit && (phase == PHASE_LEVEL && position_class != 2'd3
+                                     || phase == PHASE_RANGE && range_done);
 
   always_comb begin
     emit = 1'b0;
@@ -335,40 +388,40 @@ module rdoq_replay (
         next_phase = PHASE_LEVEL;
       end
       PHASE_LEVEL: begin
-        emit = can_load && level_ready;
-        if (first_position) begin
+        emit = can_load && position_valid;
+        if (position_first) begin
           next_kind = KIND_EOB_BASE;
           next_context = {3'd0, eob_context};
-          next_value = level >= 14'd3 ? 4'd2 : 4'(level - 14'd1);
+          next_value = {2'd0, position_class - 2'd1};
         end else begin
           next_kind = KIND_BASE;
-          next_context = context_base;
-          next_value = level >= 14'd3 ? 4'd3 : level[3:0];
+          next_context = position_base_context;
+          next_value = {2'd0, position_class};
         end
-        if (level >= 14'd3)
+        if (position_class == 2'd3)
           next_phase = PHASE_RANGE;
-        else if (positions_left != 11'd1)
+        else if (!position_last)
           next_phase = PHASE_LEVEL;
         else if (dc_category != 2'd0)
           next_phase = PHASE_DC_SIGN;
         else
           next_phase = PHASE_DRAIN;
-        next_last = level < 14'd3 && positions_left == 11'd1 && dc_category == 2'd0;
+        next_last = position_class != 2'd3 && position_last && dc_category == 2'd0;
       end
       PHASE_RANGE: begin
         emit = can_load;
         next_kind = KIND_RANGE;
-        next_context = range_context;
+        next_context = position_range_context;
         next_value = {2'd0, range_symbol};
         if (!range_done)
           next_phase = PHASE_RANGE;
-        else if (!walk_done)
+        else if (!position_last)
           next_phase = PHASE_LEVEL;
         else if (dc_category != 2'd0)
           next_phase = PHASE_DC_SIGN;
         else
           next_phase = PHASE_DRAIN;
-        next_last = range_done && walk_done && dc_category == 2'd0;
+        next_last = range_done && position_last && dc_category == 2'd0;
       end
       PHASE_DC_SIGN: begin
         emit = can_load;
@@ -412,37 +465,15 @@ module rdoq_replay (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      positions_left <= 11'd0;
-      first_position <= 1'b0;
-      slot <= 2'd0;
-    end else if (accept) begin
-      positions_left <= commit_eob;
-      first_position <= 1'b1;
-      slot <= first_after[1:0];
-    end else if (context_advance) begin
-      positions_left <= positions_left - 11'd1;
-      first_position <= 1'b0;
-      if (!first_position)
-        slot <= slot + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       range_left <= 4'd0;
       range_count <= 2'd0;
-    end else if (context_advance) begin
-      range_left <= level_less_three > 14'd12 ? 4'd12 : level_less_three[3:0];
+    end else if (emit && phase == PHASE_LEVEL) begin
+      range_left <= position_range;
       range_count <= 2'd0;
     end else if (emit && phase == PHASE_RANGE) begin
       range_left <= range_left - 4'(range_symbol);
       range_count <= range_count + 2'd1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (context_advance)
-      range_context <= context_range;
   end
 
   // REPORT AND RETIRE
@@ -453,12 +484,14 @@ module rdoq_replay (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!accept || (phase == PHASE_IDLE && !head_valid && !read_in_flight));
+      assert (!accept || (phase == PHASE_IDLE && !head_valid && !read_in_flight && !position_valid));
       assert (!adapt_done || phase == PHASE_DRAIN);
       assert (!report_push_valid || report_space);
       assert (!(replay_read_valid && head_valid && tail_valid && !pop));
-      assert (!(context_advance && positions_left == 11'd1 && (level != 14'd0) != (dc_category != 2'd0)));
+      assert (!(walk_advance && walk_left == 11'd1 && (level != 14'd0) != (dc_category != 2'd0)));
       assert (!(accept && commit_kept && commit_eob != 11'd0 && commit_last_level == 14'd0));
+      assert (!(emit && phase == PHASE_LEVEL && position_first && position_class == 2'd0));
+      assert (!walk_first || walk_advance);
     end
   end
 

@@ -48,7 +48,7 @@ module rdoq_skid #(
   // DATA
   rdoq_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_fill),
+    .enable    (out_fill || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
@@ -60,8 +60,13 @@ module rdoq_skid #(
     .gated_clk (skid_clk)
   );
 
+  // The output word is cleared by reset so that last and kind are known at
+  // the ports while valid is low.
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    if (!rst_n)
+      out_data <= '0;
+    else
+      out_data <= skid_valid ? skid_data : in_data;
   end
 
   always_ff @(posedge skid_clk) begin
