@@ -1,6 +1,9 @@
 include = "signoff/rdoq.limits.toml"
 design = "design.json"
 
+# The design is large enough that the mutant proofs need longer than the default.
+patience = 4
+
 [files]
 synth = "build/synth/rdoq_synth.v"
 odb = "build/pnr/6_final.odb"

@@ -21,13 +21,17 @@ SETS = [(size, plane) for size in range(5) for plane in range(2)]
 
 # SYNTHETIC CDFS
 
-def random_cdf(rng, symbols, disorder):
+def random_cdf(rng, symbols, disorder, rare=0.0):
     count = rng.randrange(33) if rng.random() < 0.93 else rng.randrange(33, 64)
     if rng.random() < 0.06:
         return [32768 * (i + 1) // symbols for i in range(symbols - 1)], count
 
     weights = [rng.random() * rng.random() + 0.004 for _ in range(symbols)]
     weights[0] *= rng.choice((1, 2, 6, 20))
+
+    # rare symbols, so that every leading-one position of the cost table is reached
+    if rare and rng.random() < rare:
+        weights[rng.randrange(symbols)] = rng.choice((1e-5, 3e-5, 1e-4, 3e-4, 1e-3))
     if rng.random() < 0.04:
         weights[rng.randrange(symbols)] = 0.0
     total = sum(weights)
@@ -46,7 +50,7 @@ def random_cdf(rng, symbols, disorder):
     return values, count
 
 
-def cdf_image(rng, disorder=0.0):
+def cdf_image(rng, disorder=0.0, rare=0.0):
     # Bits that no CDF uses stay zero in used words, because a write-through clears them.
     words = [[rng.getrandbits(64) for _ in range(depth)] for depth in m.DEPTHS]
     for sram, depth in enumerate(m.DEPTHS):
@@ -60,7 +64,7 @@ def cdf_image(rng, disorder=0.0):
             if location in seen:
                 continue
             seen.add(location)
-            bits = m.pack_cdf(*random_cdf(rng, location[3], disorder))
+            bits = m.pack_cdf(*random_cdf(rng, location[3], disorder, rare))
             for (sram, address), piece in zip(m.location_words(location),
                                               m.field_pieces(location, bits)):
                 words[sram][address] |= piece
@@ -238,10 +242,10 @@ class Case:
     # blocks
 
     def block(self, size, plane, trials, step, fill=0.5, reach=1.0, scale=1.5, big=0.0,
-              extremes=0, commit=True):
+              extremes=0, commit=True, lam=None):
         self.header(size, plane)
         self.quantizer(step)
-        self.lam(lambda_of(self.rng, step))
+        self.lam(lambda_of(self.rng, step) if lam is None else lam)
         base = block_coefficients(self.rng, size, step, fill, reach, scale, big, extremes)
         results = [self.trial(vary(self.rng, base, step)) for _ in range(trials)]
         if commit:
@@ -287,7 +291,7 @@ def run_normal():
     rng = case.rng
     case.passing_words(24)
     case.tile_start()
-    case.load_sets(cdf_image(rng))
+    case.load_sets(cdf_image(rng, rare=0.3))
 
     plan = [
         (0, 0, 4, dict(fill=1.0, scale=2.0)),
@@ -315,6 +319,13 @@ def run_normal():
         case.block(size, plane, rng.randrange(2, 6), rng.randrange(8, 3000),
                    fill=rng.choice((0.2, 0.6, 1.0)), scale=rng.choice((1.0, 2.0, 5.0)),
                    big=0.05, extremes=rng.choice((0, 1)))
+
+    # With lambda 0 the levels follow distortion alone, so the reported rate
+    # includes symbols whose probability is tiny.
+    for size in range(4):
+        for plane in range(2):
+            case.block(size, plane, 2, rng.randrange(8, 400), fill=0.5, reach=rng.choice((0.3, 1.0)),
+                       scale=3.0, lam=rng.choice((0, 1)))
     case.tile_end()
     return case
 
@@ -423,7 +434,7 @@ def run_reload():
     case = Case("reload", 404)
     rng = case.rng
     case.tile_start()
-    case.load_sets(cdf_image(rng))
+    case.load_sets(cdf_image(rng, rare=0.3))
 
     # every ordered pair of the small sets
     small = [(size, plane) for size in range(3) for plane in range(2)]
