@@ -360,8 +360,9 @@ Units
      - two 256x128 SRAMs as current and kept buffer by pointer, packing of
        four coefficients and levels a word, keep and release rules
    * - ``rdoq_cdf_regfile``
-     - the active CDF set in flops, four lane read ports, one adaptation
-       write port, one reload write port for each SRAM
+     - the active CDF set in flops (16 base, 21 range and the small CDFs),
+       two read ports a lane, one adaptation write port, one reload write
+       port for each SRAM
    * - ``rdoq_cdf_store``
      - the four CDF SRAMs, load, dump, reload sequencing, write-through
    * - ``rdoq_replay``
@@ -439,10 +440,13 @@ flag in the cycle after the last adaptation write.
 Register file
 ~~~~~~~~~~~~~
 
-The active set is one size and plane: 26 base and 21 range CDFs (2,397 bits)
-behind the four read ports, and the small CDFs wired to their users: four
-end-of-block base, nine extra, one end-of-block position, 13 skip and three DC
-sign (825 bits). In all 3,222 flops. The register file is marked empty at
+The active set is one size and plane: the 16 base CDFs that square
+transforms reach (contexts 0 to 10 and 21 to 25) and the 21 range CDFs
+(1,887 bits) behind the lane read ports, and the small CDFs wired to their
+users: four end-of-block base, nine extra, one end-of-block position, 13 skip
+and three DC sign (825 bits). In all 2,712 flops. Base contexts 11 to 20 stay
+in the SRAMs and are neither reloaded nor adapted, since no square transform
+reaches them. The register file is marked empty at
 reset, tile start and load header. A word in R whose set differs from the
 loaded one, or that finds the file empty, starts a reload once no replay is
 pending.
@@ -491,7 +495,8 @@ read.
      - ``48 + 7 * (2s + p) + x``, ``x`` = 0 to 3
      - end-of-block base CDF ``x``, bits 35:0
 
-Misc words 0 to 114 are used. A set loads 13 words from each base SRAM, 21
+Misc words 0 to 114 are used. A set loads eight words from each base SRAM
+(even SRAM words 0 to 5, 11 and 12, odd SRAM words 0 to 4 and 10 to 12), 21
 from the range SRAM and 15 or 16 from the misc SRAM, all four in parallel, so
 a reload takes 21 reads plus three cycles of latency, 24 cycles against the
 48 allowed.
@@ -655,9 +660,9 @@ Clocking
 One clock, ``clk``, 1.000 ns in mission mode and 5.000 ns in scan shift. The
 gates (``rdoq_clock_gate``, the ICG cell with its test enable on ``scan_en``)
 sit one level below the root, one for each pipeline stage group and storage
-group, and one for each of the 63 SRAM-word groups of the register file, which
-is always written a word at a time and so needs no hold multiplexer. There are
-100 gates in all. None sits at the root. The SRAM clock pins hang on the
+group, and one for each of the 53 SRAM-word groups of the register file (16
+base, 21 range, 16 misc), which is always written a word at a time and so
+needs no hold multiplexer. There are 91 gates in all. None sits at the root. The SRAM clock pins hang on the
 register tree, not on a tree of their own.
 
 .. list-table:: Insertion-delay budget at SS

@@ -43,7 +43,15 @@ module rdoq_cdf_regfile #(
   input  logic [63:0]           write_word
 );
 
-  logic [50:0]  base_cdf [26];
+  localparam int BASE_SLOTS = 16;
+
+  // Square transforms reach base contexts 0 to 10 and 21 to 25 only, so the
+  // file holds those 16. Slot x holds context x below 11 and x + 10 above.
+  function automatic int slot_context(input int slot);
+    slot_context = slot < 11 ? slot : slot + 10;
+  endfunction
+
+  logic [50:0]  base_cdf [BASE_SLOTS];
   logic [50:0]  range_cdf [21];
   logic [20:0]  skip_cdf [13];
   logic [20:0]  dc_cdf [3];
@@ -76,8 +84,8 @@ module rdoq_cdf_regfile #(
 
     always_comb begin
       base_read[lane] = '0;
-      for (int slot = 0; slot < 26; slot++)
-        base_read[lane] = base_read[lane] | ({51{base_select[slot]}} & base_cdf[slot]);
+      for (int slot = 0; slot < BASE_SLOTS; slot++)
+        base_read[lane] = base_read[lane] | ({51{base_select[slot_context(slot)]}} & base_cdf[slot]);
       range_read[lane] = '0;
       for (int slot = 0; slot < 21; slot++)
         range_read[lane] = range_read[lane] | ({51{range_select[slot]}} & range_cdf[slot]);
@@ -106,16 +114,14 @@ module rdoq_cdf_regfile #(
   // WRITE BUSES
   // Adaptation and reload never write in the same cycle, so one bus a SRAM
   // serves both.
-  logic [3:0]  adapt_write;
-  logic [3:0]  group_write;
-  logic [50:0] even_word;
-  logic [50:0] odd_word;
-  logic [50:0] range_word;
-  logic [63:0] misc_word;
-  logic [4:0]  even_index;
-  logic [4:0]  odd_index;
-  logic [4:0]  range_index;
-  logic [4:0]  misc_index;
+  logic [3:0]       adapt_write;
+  logic [3:0]       group_write;
+  logic [1:0][50:0] base_word;     // even, odd
+  logic [1:0][4:0]  base_index;
+  logic [50:0]      range_word;
+  logic [4:0]       range_index;
+  logic [63:0]      misc_word;
+  logic [4:0]       misc_index;
 
   always_comb begin
     for (int sram = 0; sram < 4; sram++) begin
@@ -124,47 +130,42 @@ module rdoq_cdf_regfile #(
     end
   end
 
-  assign even_word = adapt_write[0] ? write_word[50:0] : reload_base_even;
-  assign odd_word = adapt_write[1] ? write_word[50:0] : reload_base_odd;
+  assign base_word[0] = adapt_write[0] ? write_word[50:0] : reload_base_even;
+  assign base_word[1] = adapt_write[1] ? write_word[50:0] : reload_base_odd;
   assign range_word = adapt_write[2] ? write_word[50:0] : reload_range;
   assign misc_word = adapt_write[3] ? write_word : reload_misc;
-  assign even_index = adapt_write[0] ? write_index : reload_index;
-  assign odd_index = adapt_write[1] ? write_index : reload_index;
+  assign base_index[0] = adapt_write[0] ? write_index : reload_index;
+  assign base_index[1] = adapt_write[1] ? write_index : reload_index;
   assign range_index = adapt_write[2] ? write_index : reload_index;
   assign misc_index = adapt_write[3] ? write_index : reload_index;
 
   // WORD STORAGE
   // Every SRAM word has its own clock gate and is always written whole, so
-  // the flops need no hold multiplexer. This takes 63 gates but saves about
-  // two cells a flop.
-  for (genvar word = 0; word < 13; word++) begin : g_base_word
-    logic        even_clk;
-    logic        odd_clk;
-    logic [50:0] even_cdf;
-    logic [50:0] odd_cdf;
+  // the flops need no hold multiplexer. This takes 53 gates but saves about
+  // two cells a flop. A base slot takes the word of its context, which is
+  // ctxB/2 in the SRAM of its parity.
+  logic [BASE_SLOTS-1:0] base_enable;
 
-    rdoq_clock_gate u_even_gate (
+  for (genvar slot = 0; slot < BASE_SLOTS; slot++) begin : g_base_slot
+    localparam int CONTEXT = slot_context(slot);
+    localparam int PARITY = CONTEXT % 2;
+
+    logic        slot_clk;
+    logic [50:0] cdf;
+
+    assign base_enable[slot] = group_write[PARITY] && base_index[PARITY] == 5'(CONTEXT / 2);
+
+    rdoq_clock_gate u_gate (
       .clk       (clk),
-      .enable    (group_write[0] && even_index == 5'(word)),
+      .enable    (base_enable[slot]),
       .scan_en   (scan_en),
-      .gated_clk (even_clk)
+      .gated_clk (slot_clk)
     );
 
-    rdoq_clock_gate u_odd_gate (
-      .clk       (clk),
-      .enable    (group_write[1] && odd_index == 5'(word)),
-      .scan_en   (scan_en),
-      .gated_clk (odd_clk)
-    );
+    always_ff @(posedge slot_clk)
+      cdf <= base_word[PARITY];
 
-    always_ff @(posedge even_clk)
-      even_cdf <= even_word;
-
-    always_ff @(posedge odd_clk)
-      odd_cdf <= odd_word;
-
-    assign base_cdf[2*word] = even_cdf;
-    assign base_cdf[2*word+1] = odd_cdf;
+    assign base_cdf[slot] = cdf;
   end
 
   for (genvar word = 0; word < 21; word++) begin : g_range_word
@@ -249,9 +250,19 @@ module rdoq_cdf_regfile #(
   end
 
   // CHECKS
+  // A base word written to no slot would mean a context of 11 to 20.
+  logic [1:0] base_landed;
+
+  always_comb begin
+    base_landed = '0;
+    for (int slot = 0; slot < BASE_SLOTS; slot++)
+      base_landed[slot_context(slot) % 2] = base_landed[slot_context(slot) % 2] | base_enable[slot];
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(write_valid && reload_write != 4'd0));
+      assert (base_landed == group_write[1:0]);
     end
   end
 

@@ -92,6 +92,8 @@ module rdoq_cdf_store (
   // RELOAD SEQUENCE
   // Reads go out on every SRAM at once from cycle count 0. The return index
   // counts the range SRAM's words, which are always the last to arrive.
+  // The base SRAMs skip the words of contexts 11 to 20, which the register
+  // file does not hold (even words 6 to 10, odd words 5 to 9).
   logic [5:0] reload_cycle;
   logic [4:0] reload_return;
   logic [1:0] set_size_min;
@@ -177,8 +179,8 @@ module rdoq_cdf_store (
   assign misc_words = set_size_min == 2'd3 ? 5'd16 : 5'd15;
 
   always_comb begin
-    reload_read[0] = reload_active && reload_cycle < 6'd13;
-    reload_read[1] = reload_read[0];
+    reload_read[0] = reload_active && (reload_cycle < 6'd6 || (reload_cycle >= 6'd11 && reload_cycle < 6'd13));
+    reload_read[1] = reload_active && (reload_cycle < 6'd5 || (reload_cycle >= 6'd10 && reload_cycle < 6'd13));
     reload_read[2] = reload_active && reload_cycle < 6'd21;
     reload_read[3] = reload_active && reload_cycle < 6'(misc_words);
     for (int sram = 0; sram < 4; sram++) begin
