@@ -33,13 +33,12 @@ FORCE:
 bench:
 	python3 scripts/bench.py --out build/bench --jobs $(NUM_CORES)
 
+LINT_YOSYS = read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; read_verilog -sv -lib $(SRAM_MODELS); read_slang --ignore-assertions --top rdoq $(RTL); hierarchy -check -top rdoq
+
 lint:
 	verilator --lint-only -Wall --top-module rdoq scripts/lint.vlt $(RTL) $(SRAM_MODELS) \
 	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-	yosys -q -p 'read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
-	    read_slang -D SYNTHESIS --ignore-assertions --top rdoq $(RTL) \
-	    --blackboxed-module fakeram_256x128 --blackboxed-module fakeram_256x64 --blackboxed-module fakeram7_128x64; \
-	    hierarchy -check -top rdoq'
+	yosys -q -p "$(LINT_YOSYS)"
 
 # SYNTHESIS
 # DONT_USE_CELLS goes on the command line because the platform's config.mk

@@ -1,7 +1,6 @@
 {
   "top": "rdoq",
   "files": [
-    "rtl/rdoq_pkg.sv",
     "rtl/rdoq.sv",
     "rtl/rdoq_adapt.sv",
     "rtl/rdoq_cdf_regfile.sv",
@@ -24,13 +23,27 @@
     "rtl/rdoq_trial_pipe.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rdoq_tb",
-    "files": ["tb/rdoq_tb.sv"],
+    "files": [
+      "tb/rdoq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=normal",
       "+test=normal +bp=40 +gap=30 +seed=2",
@@ -47,9 +60,24 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/rdoq_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rdoq.sdc"]},
-  "goal": {"figure": "trial_coef_per_cycle_per_lane", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rdoq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "trial_coef_per_cycle_per_lane",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -295,7 +295,6 @@ module rdoq #(
     .pack_valid        (pack_valid),
     .pack_ready        (pack_ready),
     .pack_first        (pack_first),
-    .pack_size         (),
     .pack_coef         (pack_coef),
     .pack_level        (pack_level),
     .trial_done_valid  (trial_done_valid),

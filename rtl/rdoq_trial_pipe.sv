@@ -47,7 +47,6 @@ module rdoq_trial_pipe #(
   output logic pack_valid,
   input  logic pack_ready,
   output logic pack_first,
-  output logic [2:0] pack_size,
   output logic [LANES*18-1:0] pack_coef,
   output logic [LANES*14-1:0] pack_level,
   output logic trial_done_valid,
@@ -450,16 +449,8 @@ module rdoq_trial_pipe #(
   end
 
   // PACKING
-  logic [2:0] pack_size_q;
-
   assign pack_valid = j_valid && !j_control.commit && sequencer_accept;
   assign pack_first = j_control.first;
-  assign pack_size = j_control.first ? header_size[j_control.slot] : pack_size_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) pack_size_q <= 3'd0;
-    else if (pack_valid && pack_ready && j_control.first) pack_size_q <= header_size[j_control.slot];
-  end
 
   // E SEQUENCER
   logic sequencer_idle;
