@@ -562,7 +562,7 @@ the header and commit words, the replay (one symbol a cycle, at least one a
 coded position), the commit-to-cost wait and a reload at each change of size
 or plane.
 
-.. list-table:: Budget a block at two lanes, 16 trials
+.. list-table:: Budget a block, 8 trials a lane (the trial cycles do not depend on ``LANES``)
    :header-rows: 1
 
    * - size
@@ -604,11 +604,16 @@ The workload that measures throughput and gives the power activity is one
 tile of twelve block groups, each a luma block followed by its two chroma
 blocks at half the size: four groups of 8x8 luma with 4x4 chroma, every
 position coded, four of 16x16 with 8x8 and four of 32x32 with 16x16, about a
-third of their positions coded. Every block has 16 trials. By coefficient
+third of their positions coded. Every block has 8 trials a lane. By coefficient
 area the groups give 5%, 19% and 76% of the trial coefficients. The bench
 prints ``FIGURE trial_coef_per_cycle`` and ``FIGURE lanes`` over the tile and
 the occupancy of each group size beside them, and then holds the clock
 running with no valid input for the idle power window.
+
+On the RTL at one lane the workload gives 0.913 trial coefficients a cycle,
+against the 0.745 required, with an occupancy of 0.756 for the 8x8 groups,
+0.911 for the 16x16 groups and 0.935 for the 32x32 groups (bench run
+``test=workload``).
 
 Floorplan
 ---------

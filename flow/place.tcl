@@ -42,6 +42,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
+
+# A second pass with a margin and smaller steps recovers what the first left
+# on the lambda multiplies (-62 to -48 ps on the placement of commit 7e6e1a4).
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -max_passes 200 -max_repairs_per_pass 5
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup at SS (0.63 V, 100 C) with
+5% derates and 30 ps uncertainty, in the func mode, ideal clocks. At
+synthesis there are no wires; at placement the wires are estimated from the
+placement. Hold, DRC and overflow are blank where the stage does not give
+them. The records beside this table say what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - synth-1
+     - 9deb27b, two lanes
+     - synthesis
+     - -600.7
+     - -102.8
+     - -12.0
+     -
+     -
+     - 104,660
+     - 13,397
+     - synth_lanes.rst
+   * - synth-2
+     - 220570b, one lane
+     - synthesis
+     - -279.7
+     - -10.6
+     - -12.4
+     -
+     -
+     - 70,270
+     - 9,177
+     - synth_lanes.rst
+   * - place-1
+     - 220570b
+     - placement
+     - -236.3
+     - -67.6
+     -
+     - 0
+     -
+     - 76,120
+     - 9,094 before repair
+     - place_first.rst
+   * - synth-3
+     - 3d99ec9, trial pipeline retimed
+     - synthesis
+     - -46.8
+     - -5.0
+     - -12.4
+     -
+     -
+     - 72,003
+     - 9,367
+     - place_first.rst
+   * - synth-4
+     - 7e6e1a4, replay and adaptation retimed
+     - synthesis
+     - -16.2
+     - -0.05
+     - -12.4
+     -
+     -
+     - 72,433
+     - 9,380
+     - place_first.rst
