@@ -78,7 +78,7 @@ check-place: $(PLACE_ODB)
 
 # SIGN-OFF
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/rdoq.function -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/rdoq.function -j $(NUM_CORES)
 
 early: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out build/signoff/rdoq.early -j $(NUM_CORES)

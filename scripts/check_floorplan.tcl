@@ -233,7 +233,7 @@ foreach inst [$placed getInsts] {
     # The enable may pass through repair buffers on its way from the port.
     set net [[$inst findITerm SE] getNet]
     set steps 0
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $steps < 32} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $steps < 1000} {
       set driver NULL
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
