@@ -651,8 +651,12 @@ SRAMs, and the level stream leaves on the east edge below the trial buffers.
 The die height is a whole number of M8 strap pitches (10.8 um, 40 rows of
 0.27 um), so stacked copies meet the encoder core's grid, and the width is 1.6
 times the height. The outline is set from the synthesized cell area and the
-5,277 um2 of SRAM at 54% starting utilization; the run records give the
-figures.
+5,277 um2 of SRAM at 54% starting utilization. At one lane synthesis gave
+9,111 um2 of cells (run place-3), so the die needs (9,111 + 5,277) / 0.54 =
+26,644 um2.
+The smallest outline of whole pitches above that is 12 pitches tall, 207.36
+x 129.6 um (26,874 um2), which gives 53.5% at the floorplan. Eleven pitches
+(190.08 x 118.8 um) would give 63.7%.
 
 Report pins sit at the same x offsets, on M5 and with the same width, on the
 south and north edges, so one copy's ``report_out_*`` lands on the

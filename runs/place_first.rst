@@ -79,5 +79,46 @@ the RTL) gave:
 What is left is the lambda multiply of the lane (``s_lambda`` through a
 buffer tree into the 17x12 partial products) and the J choice. A second
 repair pass with a 20 ps margin on the place-2 database reached -48.4 ps,
-so the placement stage now runs it. The next run places the RTL with the
-dead base contexts removed (commit 083d5dc).
+so the placement stage now runs it.
+
+place-3 placed the RTL of commit 083d5dc, with the ten dead base contexts
+removed from the register file, through the placement stage of commit
+252184f with its second repair pass. Later commits up to the README's only
+remove an unused package and an unconnected port, which synthesis already
+dropped. Setup now has margin at SS in the func mode (the project's own
+sta script on build/pnr/3_place.odb, with placement parasitics)::
+
+    worst slack max 20.8
+    tns max 0.0
+    Startpoint: u_trial.s_lambda[6]$_DFF_P_
+    Endpoint: u_trial.g_lane[0].u_lane.m_product_low[18]$_DFF_P_
+                                  20.8   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-2
+     - place-3
+   * - WNS, func mode (ps)
+     - -61.7
+     - +20.8
+   * - TNS (ns)
+     - -19.2
+     - 0
+   * - cells after repair
+     - 76,914
+     - 73,068
+   * - utilization after repair
+     - 51.4%
+     - 58.6%
+   * - SLVT share of cells
+     - 21.0%
+     - 23.8%
+   * - global-route overflow
+     - 0
+     - 0
+
+The early sign-off run (``signoff run --early``) on the place-3 database
+passed lock, placement (taps), sdc, constrained and exceptions. Hold has not
+been repaired and no clock tree is built, so these figures use ideal clocks.

@@ -5,7 +5,9 @@ Each row is one run of the flow. Slack is setup at SS (0.63 V, 100 C) with
 5% derates and 30 ps uncertainty, in the func mode, ideal clocks. At
 synthesis there are no wires; at placement the wires are estimated from the
 placement. Hold, DRC and overflow are blank where the stage does not give
-them. The records beside this table say what each run decided.
+them. Cell area at placement is the placed standard cells with taps and
+repair buffers, without the 5,277 um2 of SRAM. The records beside this table
+say what each run decided.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,7 @@ them. The records beside this table say what each run decided.
      - 0
      -
      - 76,120
-     - 9,094 before repair
+     - 10,667
      - place_first.rst
    * - synth-3
      - 3d99ec9, trial pipeline retimed
@@ -75,4 +77,37 @@ them. The records beside this table say what each run decided.
      -
      - 72,433
      - 9,380
+     - place_first.rst
+   * - synth-5
+     - 083d5dc, dead base contexts removed
+     - synthesis
+     - +37.6
+     - 0
+     - -12.4
+     -
+     -
+     - 71,353
+     - 9,194
+     - place_first.rst
+   * - place-2
+     - 7e6e1a4
+     - placement
+     - -61.7
+     - -19.2
+     -
+     - 0
+     -
+     - 76,914
+     - 10,809
+     - place_first.rst
+   * - place-3
+     - 083d5dc, flow 252184f
+     - placement
+     - +20.8
+     - 0
+     -
+     - 0
+     -
+     - 73,068
+     - 10,344
      - place_first.rst
