@@ -28,3 +28,14 @@ check-floorplan: $(PLACE_ODB)
 	PNR_DIR=$(PNR_DIR) openroad -no_init -exit scripts/check_floorplan.tcl \
 	    > $(PNR_DIR)/reports/check_floorplan.log 2>&1; \
 	    status=$$?; cat $(PNR_DIR)/reports/check_floorplan.log; exit $$status
+
+# CLOCK TREE
+CTS_ODB := $(PNR_DIR)/4_cts.odb
+STAGE_INPUTS_cts := $(PLACE_ODB) $(SDC) flow/cts.tcl flow/settings.tcl flow/read_liberty.tcl
+
+.PHONY: cts
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(PLACE_ODB) $(STAMPS)/cts.sum
+	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/4_cts.log flow/cts.tcl > /dev/null

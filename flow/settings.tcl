@@ -14,3 +14,7 @@ set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

@@ -111,3 +111,14 @@ say what each run decided.
      - 73,068
      - 10,344
      - place_first.rst
+   * - cts-1
+     - 083d5dc, flow of the next commit
+     - clock tree, no repair
+     - -109.9
+     -
+     - -98.6
+     -
+     -
+     -
+     -
+     - cts_first.rst

@@ -25,7 +25,7 @@ skip() {
 }
 
 # FUNCTION
-step "sign-off lock, design and bench" make "${make_flags[@]}" ci-function
+step "sign-off lock, design, bench, coverage and mutants" make "${make_flags[@]}" ci-function
 
 # FLOW TO PLACEMENT
 if step "synthesis, floorplan and placement" make "${make_flags[@]}" place; then

@@ -25,11 +25,11 @@ documents.
 | target | limit | measured | state |
 | --- | --- | --- | --- |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +20.8 ps, TNS 0, at placement with ideal clocks (place-3) | met at placement, open at sign-off |
-| hold at SS and FF | slack >= 0 | not run: no clock tree yet | open |
+| hold at SS and FF | slack >= 0 | -98.6 ps at SS on the first tree, before hold repair (cts-1) | open |
 | throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, on the RTL) | met on the RTL |
 | SLVT share of cells | <= 28% | 23.8% at placement (place-3) | met at placement |
-| clock insertion delay | <= 350 ps | not run | open |
-| clock skew | <= 80 ps | not run | open |
+| clock insertion delay | <= 350 ps | 303 to 415 ps at registers, 507 ps at SRAM pins, first tree before repair (cts-1) | open |
+| clock skew | <= 80 ps | 204 ps (cts-1) | open |
 | idle standard-cell power against full load | <= 15% | not run | open |
 | starting utilization | 54% | 53.5% at the floorplan (whole strap pitches), 58.6% after placement repair | met |
 | static IR drop | <= 3% a rail | not run | open |
@@ -59,9 +59,10 @@ Closed:
 
 Open:
 
-- Clock tree, routing, hold repair, GDS and the whole sign-off run have not
-  run, so every target that needs them is open. signoff/pending lists the
-  checks.
+- The first clock tree (runs/cts_first.rst) misses the insertion-delay and
+  skew targets and leaves setup at -110 ps and hold at -99 ps before repair.
+  Routing, hold repair, GDS and the whole sign-off run have not run, so every
+  target that needs them is open. signoff/pending lists the checks.
 - Scan chains are swapped to scan flops but not stitched, and the scan shift
   simulation is not written.
 - The project's own scripts for insertion delay, skew, idle power and IR
