@@ -28,8 +28,8 @@ First review
      - serious
      - Words behind a commit hold before the register-file read until the
        replay has written its last CDF. The adaptation reads through lane 0's
-       ports meanwhile. The loop is 7 cycles against 8.
-     - ``commit``, with an assertion on the loop in the sequencer
+       ports meanwhile. The loop is 8 cycles against 8.
+     - ``commit``, with an assertion on the loop in the trial pipeline
    * - R2
      - ``level_out_ready`` is low through a 4x4 commit. The next block's
        trial 0 is kept and trial 1 writes the buffer that still holds the
@@ -100,7 +100,8 @@ First review
      - serious
      - SLVT tree buffers and gates, clock wires estimated on M5, 310 ps
        planned.
-     - the clock tree run and the project's clock script (not run yet)
+     - the clock tree runs (cts-1 misses it: 303 to 507 ps, open) and the
+       project's clock script (not written yet)
    * - R11
      - At one CDF a word the misc SRAM needs 31 words a set (over 48 cycles
        to reload) and does not hold a tile, and the read latency was counted
