@@ -45,16 +45,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=normal",
-      "+test=normal +bp=40 +gap=30 +seed=2",
-      "+test=reset",
-      "+test=tile",
-      "+test=reload",
-      "+test=bypass",
-      "+test=commit",
-      "+test=commit +hold_level=1 +hold_report=1 +seed=3",
-      "+test=errors",
-      "+test=report +bp=30 +seed=4",
+      "+test=normal +seed=1",
+      "+test=normal +seed=2 +bp=60 +gap=40",
+      "+test=reset +seed=3 +bp=20 +gap=10",
+      "+test=tile +seed=4 +bp=10",
+      "+test=reload +seed=5 +bp=10 +gap=10",
+      "+test=bypass +seed=6 +bp=20",
+      "+test=commit +seed=7",
+      "+test=commit +seed=8 +hold_level=1:2 +hold_report=1:3",
+      "+test=errors +seed=9 +bp=20 +gap=20",
+      "+test=report +seed=10 +bp=30 +gap=30",
       "+test=workload"
     ]
   },
