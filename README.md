@@ -69,13 +69,12 @@ Open:
   drop are not written.
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
-- Surviving mutants with no better test yet: the reset of the trial context
-  unit's held index (every walk loads it before use), bit 16 of the
-  quantizer's partial sum (equivalent, since only bits 18 and up reach the
-  rounded level, but the proof did not finish), the misc SRAM's chip enable
-  held high (extra reads that no register takes), a coefficient magnitude
-  bit in the trial buffer (stored as the requirements ask, but never read
-  back), and three in control logic: a stall term of the back pipeline, the
+- Surviving mutants with no better test yet: bit 16 of the quantizer's
+  partial sum (equivalent, since only bits 18 and up reach the rounded level,
+  but the proof did not finish), the misc SRAM's chip enable held high
+  (extra reads that no register takes), a coefficient magnitude bit in the
+  trial buffer (stored as the requirements ask, but never read back), and
+  three in control logic: a stall term of the back pipeline, the
   result-buffer release, and a clock-gate enable.
 - CI takes about 45 minutes on eight threads, against the 20 minutes aimed
   at, most of it in synthesis and placement.
