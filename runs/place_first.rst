@@ -122,3 +122,10 @@ sta script on build/pnr/3_place.odb, with placement parasitics)::
 The early sign-off run (``signoff run --early``) on the place-3 database
 passed lock, placement (taps), sdc, constrained and exceptions. Hold has not
 been repaired and no clock tree is built, so these figures use ideal clocks.
+
+place-4 is the CI run of commit a28a550 on a clean clone with an empty
+HOME, at eight threads where place-3 ran at six. Its netlist differs from
+place-3's only by the removed package and port, which synthesis had already
+dropped, yet the placement differs with the thread count: +5.4 ps worst
+setup, no negative slack, 74,750 cells and 23.1% SLVT. All five CI steps
+passed in 32 minutes.

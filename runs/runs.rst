@@ -122,3 +122,14 @@ say what each run decided.
      -
      -
      - cts_first.rst
+   * - place-4
+     - a28a550, CI on a clean clone, 8 threads
+     - placement
+     - +5.4
+     - 0
+     -
+     -
+     -
+     - 74,750
+     -
+     - place_first.rst

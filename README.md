@@ -24,7 +24,7 @@ documents.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +20.8 ps, TNS 0, at placement with ideal clocks (place-3) | met at placement, open at sign-off |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +20.8 ps, TNS 0, at placement with ideal clocks (place-3, 6 threads); +5.4 ps in the CI run (place-4, 8 threads) | met at placement, open at sign-off |
 | hold at SS and FF | slack >= 0 | -98.6 ps at SS on the first tree, before hold repair (cts-1) | open |
 | throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, on the RTL) | met on the RTL |
 | SLVT share of cells | <= 28% | 23.8% at placement (place-3) | met at placement |
@@ -76,8 +76,8 @@ Open:
   trial buffer (stored as the requirements ask, but never read back), and
   three in control logic: a stall term of the back pipeline, the
   result-buffer release, and a clock-gate enable.
-- CI takes about 45 minutes on eight threads, against the 20 minutes aimed
-  at, most of it in synthesis and placement.
+- CI took 32 minutes on eight threads in a clean clone (place-4), against
+  the 20 minutes aimed at, most of it in synthesis and placement.
 
 ## Building and testing
 
