@@ -47,3 +47,31 @@ buffer to the macro's west edge. The next runs have to shorten and balance
 the tree (fewer levels below the gates, the gates placed near their
 registers, a lower target for the free branches) before timing repair and
 hold repair; this run decides only that the stock settings are not enough.
+
+cts-2 repeated cts-1 with ``-balance_levels -sink_clustering_size 24
+-sink_clustering_max_diameter 40`` added to ``clock_tree_synthesis``, as a
+one-off variant of the stage (the committed stage keeps the cts-1 options).
+It made every figure worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-1
+     - cts-2
+   * - insertion delay at SS
+     - 303 to 507 ps
+     - 296 to 554 ps
+   * - skew
+     - 204 ps
+     - 258 ps
+   * - setup WNS
+     - -109.9 ps
+     - -121.7 ps
+   * - hold WNS
+     - -98.6 ps
+     - -169.2 ps
+
+Balancing levels lengthened the free branches toward the gated ones instead
+of shortening the gated ones, so the options stay as in cts-1. The fix has
+to come from where the gates and their registers sit.

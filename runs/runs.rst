@@ -133,3 +133,14 @@ say what each run decided.
      - 74,750
      -
      - place_first.rst
+   * - cts-2
+     - 083d5dc, cts-1 with balanced levels
+     - clock tree, no repair
+     - -121.7
+     -
+     - -169.2
+     -
+     -
+     -
+     -
+     - cts_first.rst
