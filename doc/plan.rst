@@ -667,12 +667,26 @@ Clocking
 --------
 
 One clock, ``clk``, 1.000 ns in mission mode and 5.000 ns in scan shift. The
-gates (``rdoq_clock_gate``, the ICG cell with its test enable on ``scan_en``)
-sit one level below the root, one for each pipeline stage group and storage
-group, and one for each of the 53 SRAM-word groups of the register file (16
-base, 21 range, 16 misc), which is always written a word at a time and so
-needs no hold multiplexer. There are 91 gates in all. None sits at the root. The SRAM clock pins hang on the
-register tree, not on a tree of their own.
+RTL has 91 clock gates (``rdoq_clock_gate``, the ICG cell with its test enable
+on ``scan_en``), one for each pipeline stage group and storage group, and one
+for each of the 53 SRAM-word groups of the register file (16 base, 21 range,
+16 misc), which is always written a word at a time and so needs no hold
+multiplexer. None sits at the root.
+
+A gate clocked near the root leaves its enable path short by the depth of the
+tree below it. On the first tree the gates sat 166 ps from the root and their
+registers 300 to 415 ps, and the enables missed setup by 110 ps. The flow
+therefore splits each gate after global placement into clones that share its
+enable, each driving one local group of at most 20 registers. The gates then
+stand at the leaves of the tree, about 60 ps before their registers, and every
+branch has the same depth.
+
+The tree is SLVT, with clock wires estimated on M5. A root buffer stands
+beside the ``clk`` pin, because the port's driver cannot charge the trunk
+wire. The SRAM clock pins are taken off the tree before it is built, since the
+tree builder would give the macros a tree of their own, clocked well before
+the flops. Each then gets a buffer beside its pin, fed from the ungated tree
+net whose arrival best matches the mean register arrival.
 
 .. list-table:: Insertion-delay budget at SS
    :header-rows: 1
@@ -722,3 +736,9 @@ Eight chains of about equal length are stitched by placement after an odb
 script swaps every DFFHQN for SDFH, because ``scan_replace`` does not run on
 this kit. SDFH has only QN, so chains invert. The scan ports stand in the RTL,
 with ``scan_out`` tied low there.
+
+Each chain takes a horizontal band of about 1,240 flops, runs east along its
+lower half and back west along its upper half, so both ends lie near the scan
+pins on the west edge. The flops of one clock gate clone follow each other on
+the chain, so most links join two flops on one clock net and need no hold
+buffer.

@@ -7,6 +7,7 @@ set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}
 
 # DATABASE AND CONSTRAINTS
 read_db $pnr_dir/3_place.odb
+set ::lib_corners {SS FF}
 source $flow_dir/read_liberty.tcl
 set ::SIGNOFF_MODE flow
 set ::env(SIGNOFF_MODE) flow
@@ -19,8 +20,8 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, clocked well
-# before the flops. They come off the clock net here and go back on the leaf
-# net of their own wrapper's registers once the tree is built.
+# before the flops. They come off the clock net here and get buffers of their
+# own on the register tree once it is built.
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -30,25 +31,121 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ROOT BUFFER AT THE PORT
+# Left to the tree builder, the first buffer stood 24 um into the die, and the
+# port's driver took 113 ps to charge that wire. A root buffer beside the pin
+# takes the whole tree.
+set db [ord::get_db]
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set root_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_root_buffer]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+$root_buffer setLocation [expr {$port_x + 1000}] $port_y
+$root_buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $root_net
+global_connect
+detailed_placement
+
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets
+  -dont_use_dummy_load -repair_clock_nets
 
-foreach inst $srams {
-  set name [$inst getName]
-  set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
-  set reference [$block findInst "${wrapper}.request_q\$_SDFF_PN0_"]
-  if {$reference eq "NULL"} {
-    error "cts: no request register beside $name"
+# SRAM CLOCK BUFFERS
+# Each SRAM gets a buffer beside its clock pin, fed from the ungated tree net
+# whose arrival, plus the buffer and the wire to the pin, comes nearest the
+# mean register arrival. Hung on the leaf net of its own wrapper's registers, a
+# pin came 50 ps after them through 90 um of wire.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
-  [$inst findITerm clk] connect [[$reference findITerm CLK] getNet]
+  return ""
 }
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [lmap pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  get_property $pin arrival_max_rise
+}]
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+set sources {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"
+      || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set upstream $inst
+  while {$upstream ne "" && $upstream ne $root_buffer && [string match BUF* [[$upstream getMaster] getName]]} {
+    set upstream [net_driver [[$upstream findITerm A] getNet]]
+  }
+  if {$upstream eq $root_buffer} {
+    lassign [$inst getLocation] x y
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lappend sources [list [[$inst findITerm Y] getNet] $x $y $arrival]
+  }
+}
+
+set index 0
+foreach inst $srams {
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set best ""
+  set best_error 0
+  foreach source $sources {
+    lassign $source net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set estimate [expr {$arrival + $sram_buffer_delay + $clock_wire_delay * $distance}]
+    if {$best eq "" || abs($estimate - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($estimate - $target)}]
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no ungated tree net for [$inst getName]"
+  }
+
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
+  $buffer setLocation [expr {$pin_x - 3000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  puts [format "CTS %s on %s, estimated %.1f ps against a mean of %.1f ps" [$inst getName] [$best getName] \
+    $best_estimate $target]
+  incr index
+}
+global_connect
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+estimate_parasitics -placement
+
+# REPAIR AFTER THE TREE
+# Hold is repaired at SS and FF together. The flow mode leaves scan_en free, so
+# the shift paths from each flop to the next in its chain are repaired too.
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 write_db $pnr_dir/4_cts.odb

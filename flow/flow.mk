@@ -12,7 +12,8 @@ $(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(STAMPS)/floorplan.sum
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
 
 # PLACEMENT
-STAGE_INPUTS_place := $(FLOORPLAN_ODB) $(SDC) flow/place.tcl flow/scan_swap.tcl flow/settings.tcl \
+STAGE_INPUTS_place := $(FLOORPLAN_ODB) $(SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+    flow/clone_gates.tcl flow/settings.tcl \
     flow/read_liberty.tcl flow/layout_image.py
 
 place: $(PLACE_ODB)
@@ -39,3 +40,48 @@ cts: $(CTS_ODB)
 $(CTS_ODB): $(PLACE_ODB) $(STAMPS)/cts.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/4_cts.log flow/cts.tcl > /dev/null
+
+# ROUTING
+ROUTE_ODB := $(PNR_DIR)/5_route.odb
+STAGE_INPUTS_route := $(CTS_ODB) $(SDC) flow/route.tcl flow/settings.tcl flow/read_liberty.tcl
+
+.PHONY: route
+route: $(ROUTE_ODB)
+
+$(ROUTE_ODB): $(CTS_ODB) $(STAMPS)/route.sum
+	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_route.log flow/route.tcl > /dev/null
+
+# FILL, FINAL VIEWS AND EXTRACTION
+FINAL_ODB := $(PNR_DIR)/6_final.odb
+STAGE_INPUTS_finish := $(ROUTE_ODB) $(SDC) flow/finish.tcl flow/settings.tcl flow/read_liberty.tcl
+
+.PHONY: finish
+finish: $(FINAL_ODB)
+
+$(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/finish.sum
+	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/6_final.log flow/finish.tcl > /dev/null
+
+# GDS
+# The technology file names the LEFs relative to the DEF's folder, so it is
+# generated there.
+FINAL_GDS := $(PNR_DIR)/6_final.gds
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(ASAP7)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_ODB)
+	cp $(ASAP7)/lef/asap7_tech_1x_201209.lef $(PNR_DIR)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	    --output $(PNR_DIR)/klayout.lyt --lef-files $(PNR_DIR)/klayout_tech.lef $(CELL_LEFS) $(SRAM_LEFS) \
+	    --reference-dir $(PNR_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rdoq -rd in_def=$(PNR_DIR)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/6_gds.log
+	klayout -zz -rd def_file=$(PNR_DIR)/6_final.def -rd image_file=$(PNR_DIR)/reports/6_final.png \
+	    -r flow/layout_image.py

@@ -30,6 +30,10 @@ source $flow_dir/scan_swap.tcl
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SCAN CHAINS AND GATE CLONES
+source $flow_dir/clone_gates.tcl
+source $flow_dir/scan_stitch.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports

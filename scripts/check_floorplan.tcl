@@ -10,6 +10,7 @@ set aspect_ratio 1.6
 set min_channel 10.0
 set top_signal_level 7
 set supply_pin_layers {M8 M9}
+set chain_count 8
 
 set failures 0
 proc item {ok name detail} {
@@ -256,6 +257,72 @@ item [expr {[llength $plain] == 0 && $scan_flops > 0}] scan_flops \
   "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
 item [expr {[llength $wrong_enable] == 0}] scan_enable \
   "[llength $wrong_enable] scan flops not driven from scan_en [lrange $wrong_enable 0 4]"
+
+# SCAN CHAINS
+# Each chain is followed from scan_in through buffers to one SI pin, then from
+# that flop's QN to the next SI, until it reaches scan_out of the same index.
+proc chain_loads {net} {
+  set scan_pins {}
+  set ports {}
+  set nets [list $net]
+  set steps 0
+  while {[llength $nets] > 0 && $steps < 1000} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    incr steps
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend scan_pins $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return [list $scan_pins $ports]
+}
+
+set chain_lengths {}
+set chained 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$placed findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set end ""
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    lassign [chain_loads $net] scan_pins ports
+    if {[llength $scan_pins] == 1 && [llength $ports] == 0} {
+      incr length
+      set net [[[lindex $scan_pins 0] findITerm QN] getNet]
+    } else {
+      if {[llength $scan_pins] == 0 && [llength $ports] == 1} {
+        set end [lindex $ports 0]
+      } else {
+        set end "[llength $scan_pins] scan inputs and ports {$ports}"
+      }
+      break
+    }
+  }
+  lappend chain_lengths $length
+  incr chained $length
+  item [expr {$end eq "scan_out\[$chain\]" && $length > 0}] scan_chain_$chain "$length flops, ends at $end"
+}
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+item [expr {$chained == $scan_flops}] scan_chained "$chained of $scan_flops scan flops on the chains"
+item [expr {$longest - $shortest <= 0.02 * $longest}] scan_balance "chains of $shortest to $longest flops"
 
 # ROUTING LAYERS
 source $root/flow/settings.tcl
