@@ -6,12 +6,8 @@ rtl=${RTL:-rtl}    # RTL=dir checks a copy of the RTL instead
 out=build/xcheck
 mkdir -p "$out"
 
-# package first, then the units, the macro models and the kit's ICG cell
-sources=("$rtl/rdoq_pkg.sv")
-for file in "$rtl"/*.sv; do
-  [ "$(basename "$file")" = rdoq_pkg.sv ] || sources+=("$file")
-done
-sources+=(sim/*.sv "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+# units, macro models and the kit's ICG cell
+sources=("$rtl"/*.sv sim/*.sv "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 
 iverilog -g2012 -s rdoq_xcheck_tb -o "$out/rdoq_xcheck.vvp" "${sources[@]}" tb/rdoq_xcheck_tb.sv
 vvp -n "$out/rdoq_xcheck.vvp" "$@" | tee "$out/xcheck.log"

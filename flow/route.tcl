@@ -1,0 +1,75 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rdoq.sdc"}]
+set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+
+# DATABASE AND CONSTRAINTS
+read_db $pnr_dir/4_cts.odb
+set ::lib_corners {SS FF}
+source $flow_dir/read_liberty.tcl
+set ::SIGNOFF_MODE flow
+set ::env(SIGNOFF_MODE) flow
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+pin_access
+global_route -congestion_report_file $pnr_dir/reports/5_route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS BEFORE DETAILED ROUTE
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+set report_file $pnr_dir/reports/5_route.rpt
+estimate_parasitics -global_routing
+set report [open $report_file w]
+puts $report [format "grt_wns_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "grt_hold_wns_ps %.1f" [sta::worst_slack -min]]
+close $report
+write_db $pnr_dir/5_1_grt.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 10
+
+# Long nets rerouted by the repair can break the antenna ratio again.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -iterations 1
+  detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $pnr_dir/reports/5_route_antennas.rpt
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+
+global_connect
+write_db $pnr_dir/5_route.odb
+
+# REPORTS
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+tee -append -file $report_file {report_design_area}
+tee -append -file $report_file {report_checks -path_delay max -group_path_count 3 -format end}
+tee -append -file $report_file {report_checks -path_delay min -group_path_count 3 -format end}
