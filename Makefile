@@ -15,7 +15,7 @@ PLACE_ODB := $(PNR_DIR)/3_place.odb
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := $(wildcard sim/*.sv)
 
-.PHONY: all bench lint synth early ci ci-function check-place signoff clean-synth FORCE
+.PHONY: all bench lint synth early ci ci-function check-place check-clock check-cells scan-shift idle-power signoff signoff-run xcheck clean-synth FORCE
 
 all: $(PLACE_ODB)
 
@@ -76,6 +76,48 @@ check-place: $(PLACE_ODB)
 	! grep -E "STA-[0-9]+.*(not found|matches nothing)" $(PNR_DIR)/reports/check_place.log
 	grep -q "^check_place: PASS" $(PNR_DIR)/reports/check_place.log
 
+# CLOCK TREE AND CELL MIX ON THE FINAL DATABASE
+# Each corner is timed in a session of its own. ESTIMATE_PARASITICS is cleared
+# so that these targets only ever time the routed SPEF.
+# The kit's extraction rules hold one RC corner, so both corners read one SPEF.
+ODB ?= $(PNR_DIR)/6_final.odb
+SPEF_SS ?= $(PNR_DIR)/6_final.spef
+SPEF_FF ?= $(PNR_DIR)/6_final.spef
+SLVT_LIMIT ?= 28
+CHECK_CLOCK = ODB=$(ODB) REPORT_DIR=$(PNR_DIR)/reports ESTIMATE_PARASITICS= \
+    openroad -no_init -exit -threads $(NUM_CORES) scripts/check_clock.tcl
+
+check-clock: $(ODB)
+	mkdir -p $(PNR_DIR)/reports
+	status=0; \
+	    CORNER=SS SPEF=$(SPEF_SS) $(CHECK_CLOCK) > $(PNR_DIR)/reports/check_clock_ss.log 2>&1 || status=1; \
+	    CORNER=FF SPEF=$(SPEF_FF) $(CHECK_CLOCK) > $(PNR_DIR)/reports/check_clock_ff.log 2>&1 || status=1; \
+	    cat $(PNR_DIR)/reports/check_clock_ss.log $(PNR_DIR)/reports/check_clock_ff.log; exit $$status
+	! grep -E "STA-[0-9]+.*(not found|matches nothing)" $(PNR_DIR)/reports/check_clock_ss.log \
+	    $(PNR_DIR)/reports/check_clock_ff.log
+	grep -q "^CLOCK CHECK PASSED at SS$$" $(PNR_DIR)/reports/check_clock_ss.log
+	grep -q "^CLOCK CHECK PASSED at FF$$" $(PNR_DIR)/reports/check_clock_ff.log
+
+check-cells: $(ODB)
+	mkdir -p $(PNR_DIR)/reports
+	ODB=$(ODB) SLVT_LIMIT=$(SLVT_LIMIT) REPORT_DIR=$(PNR_DIR)/reports \
+	    openroad -no_init -exit scripts/check_cells.tcl > $(PNR_DIR)/reports/check_cells.log 2>&1; \
+	    status=$$?; cat $(PNR_DIR)/reports/check_cells.log; exit $$status
+	grep -q "^CELL CHECK PASSED$$" $(PNR_DIR)/reports/check_cells.log
+
+# GATE-LEVEL CHECKS
+# SCAN_BREAK=cut or skip changes one chain link in a copy of the netlist, and
+# LOAD_SAIF with IDLE_SAIF replaces the simulation. Both are for failing runs.
+NETLIST ?= $(PNR_DIR)/6_final.v
+SPEF ?= $(PNR_DIR)/6_final.spef
+
+scan-shift:
+	python3 -u scripts/scan_shift.py --netlist $(NETLIST) --out build/gsim/scan $(if $(SCAN_BREAK),--break $(SCAN_BREAK))
+
+idle-power:
+	python3 -u scripts/idle_power.py --netlist $(NETLIST) --spef $(SPEF) --out build/gsim/power --jobs $(NUM_CORES) \
+	    $(if $(LOAD_SAIF),--load-saif $(LOAD_SAIF)) $(if $(IDLE_SAIF),--idle-saif $(IDLE_SAIF))
+
 # SIGN-OFF
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/rdoq.function -j $(NUM_CORES)
@@ -83,8 +125,14 @@ ci-function:
 early: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out build/signoff/rdoq.early -j $(NUM_CORES)
 
-signoff:
+signoff-run: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+
+signoff:
+	scripts/signoff.sh NUM_CORES=$(NUM_CORES)
+
+xcheck:
+	scripts/xcheck.sh
 
 ci:
 	scripts/ci.sh

@@ -164,3 +164,61 @@ Second review
        the next symbol on that SRAM. Reload, load, dump and tile end wait for
        the replay's writes.
      - ``commit`` (32x32 with only a DC coefficient, then a reload)
+
+Clock gate clones
+-----------------
+
+The clock structure changed after the first tree (run cts-1): every gate is
+split into clones of at most 20 registers, a root buffer stands at the clock
+pin, and each SRAM clock pin gets its own buffer. This change was reviewed
+from the requirements, the plan and the flow scripts, against the placement of
+run place-6 with a tree built but not repaired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Cloning puts 493 gate clock pins of 2.35 fF on the ungated tree, in
+       place of 91 of 2.19 fF. With no valid input the tree above the gates
+       is then nearly the whole tree (369 buffers, about 4.2 mW at TT on
+       placement wires), which the development estimate without a tree
+       (13.3%) did not count. The estimate with the tree is 22 to 30% of
+       full load, against 15%.
+     - serious
+     - Open. To be measured on the routed netlist. The fix is to clone only
+       gates whose enables need it and to use larger groups where the enable
+       has slack.
+     - ``make idle-power``
+   * - C2
+     - The clone groups are cut by count along the longer axis, so a group can
+       take flops from two distant clusters. Nine clones span 116 to 145 um,
+       are clocked about 100 ps before their flops instead of 61 ps, and
+       their enables start 20 to 40 ps worse (``u_kept_gate`` clone 4,
+       -79.5 ps before repair).
+     - moderate
+     - Open. Clustering with a diameter cap, and a failing check on any
+       group wider than the cap.
+     - the tree stage's enable slack
+   * - C3
+     - The SRAM clock buffer took any ungated tree net whose estimated
+       arrival fitted, up to 240 um away. The linear wire term was 34 ps
+       short, the pin became the latest sink (333.6 ps) and the long feed
+       delayed 1,784 flops by 3 to 5 ps.
+     - moderate
+     - Only tree nets within 40 um count, with an Elmore wire term (flow
+       settings ``sram_source_distance`` and ``clock_wire_delay``).
+     - ``make check-clock``
+   * - C4
+     - The scan shift simulation has no cell delays. A link from a flop on
+       one clock depth to a flop five or more zero-delay buffers deeper
+       shifts two bits in one cycle. Today's depths differ by two or three,
+       and the failure would show as a wrong chain length, not a pass.
+     - minor
+     - Open. Unit delays on the clock cells in the shift simulation.
+     - ``make scan-shift``

@@ -433,3 +433,19 @@ Scan
 ``scan_in[i]`` to ``scan_out[i]``, through inverting scan flops. It also
 opens every clock gate. ``scan_en`` is low in mission mode. The chains are
 stitched after placement, so the RTL has ``scan_out`` tied low.
+
+.. list-table:: Scan chains of the placed netlist
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - output after shifting a bit in
+   * - 0 and 4
+     - 1,237
+     - its inverse, 1,237 clocks later
+   * - 1, 2, 3, 5, 6 and 7
+     - 1,238
+     - the bit itself, 1,238 clocks later
+
+Every scan flop has only an inverting output, so a chain of odd length
+inverts. Shift runs at 200 MHz with ``scan_en`` held high.

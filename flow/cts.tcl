@@ -7,7 +7,6 @@ set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}
 
 # DATABASE AND CONSTRAINTS
 read_db $pnr_dir/3_place.odb
-set ::lib_corners {SS FF}
 source $flow_dir/read_liberty.tcl
 set ::SIGNOFF_MODE flow
 set ::env(SIGNOFF_MODE) flow
@@ -58,10 +57,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -dont_use_dummy_load -repair_clock_nets
 
 # SRAM CLOCK BUFFERS
-# Each SRAM gets a buffer beside its clock pin, fed from the ungated tree net
-# whose arrival, plus the buffer and the wire to the pin, comes nearest the
-# mean register arrival. Hung on the leaf net of its own wrapper's registers, a
-# pin came 50 ps after them through 90 um of wire.
+# Each SRAM gets a buffer halfway between its clock pin and the driver of the
+# ungated tree net whose arrival, plus the buffer and the two wires, comes
+# nearest the mean register arrival. Hung on the leaf net of its own wrapper's
+# registers, a pin came 50 ps after them through 90 um of wire. Only drivers
+# within sram_source_distance count, since a long feed both misses its
+# estimate and loads a net high in the tree, and near the trial buffers only
+# leaf nets, too late by the buffer's delay, lie within 40 um.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -105,11 +107,16 @@ foreach inst $srams {
   foreach source $sources {
     lassign $source net x y arrival
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set estimate [expr {$arrival + $sram_buffer_delay + $clock_wire_delay * $distance}]
+    if {$distance > $sram_source_distance} {
+      continue
+    }
+    set estimate [expr {$arrival + $sram_buffer_delay + 2 * $clock_wire_delay * ($distance / 2) ** 2}]
     if {$best eq "" || abs($estimate - $target) < $best_error} {
       set best $net
       set best_error [expr {abs($estimate - $target)}]
       set best_estimate $estimate
+      set best_x $x
+      set best_y $y
     }
   }
   if {$best eq ""} {
@@ -117,7 +124,7 @@ foreach inst $srams {
   }
 
   set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
-  $buffer setLocation [expr {$pin_x - 3000}] $pin_y
+  $buffer setLocation [expr {($best_x + $pin_x) / 2}] [expr {($best_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
   set sram_net [odb::dbNet_create $block "sram_clock_$index"]
@@ -131,32 +138,6 @@ foreach inst $srams {
 global_connect
 detailed_placement
 
-# PORT BUDGETS AFTER THE TREE
-# The budgets count from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-estimate_parasitics -placement
-
-# REPAIR AFTER THE TREE
-# Hold is repaired at SS and FF together. The flow mode leaves scan_en free, so
-# the shift paths from each flop to the next in its chain are repaired too.
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-
-write_db $pnr_dir/4_cts.odb
-
-# REPORTS
-set report_file $pnr_dir/reports/4_cts.rpt
-set report [open $report_file w]
-puts $report [format "wns_ps %.1f" [sta::worst_slack -max]]
-puts $report [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
-close $report
-tee -append -file $report_file {report_clock_latency -clock clk}
-tee -append -file $report_file {report_clock_skew}
-tee -append -file $report_file {report_checks -path_delay max -group_path_count 3 -format end}
-tee -append -file $report_file {report_checks -path_delay min -group_path_count 3 -format end}
+# The resizer stopped twice on a timing graph that this session had edited
+# (vector index out of range), so the repair runs in a session of its own.
+write_db $pnr_dir/4_1_tree.odb

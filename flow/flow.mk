@@ -32,14 +32,16 @@ check-floorplan: $(PLACE_ODB)
 
 # CLOCK TREE
 CTS_ODB := $(PNR_DIR)/4_cts.odb
-STAGE_INPUTS_cts := $(PLACE_ODB) $(SDC) flow/cts.tcl flow/settings.tcl flow/read_liberty.tcl
+STAGE_INPUTS_cts := $(PLACE_ODB) $(SDC) flow/cts.tcl flow/cts_repair.tcl flow/settings.tcl flow/read_liberty.tcl
 
 .PHONY: cts
 cts: $(CTS_ODB)
 
 $(CTS_ODB): $(PLACE_ODB) $(STAMPS)/cts.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/4_cts.log flow/cts.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/4_1_tree.log flow/cts.tcl > /dev/null
+	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/4_cts.log flow/cts_repair.tcl > /dev/null
 
 # ROUTING
 ROUTE_ODB := $(PNR_DIR)/5_route.odb
@@ -52,14 +54,25 @@ $(ROUTE_ODB): $(CTS_ODB) $(STAMPS)/route.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_route.log flow/route.tcl > /dev/null
 
+# TIMING ECO ON THE ROUTED DATABASE
+ECO_ODB := $(PNR_DIR)/5_eco.odb
+STAGE_INPUTS_eco := $(ROUTE_ODB) $(SDC) flow/eco.tcl flow/settings.tcl flow/read_liberty.tcl
+
+.PHONY: eco
+eco: $(ECO_ODB)
+
+$(ECO_ODB): $(ROUTE_ODB) $(STAMPS)/eco.sum
+	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_eco.log flow/eco.tcl > /dev/null
+
 # FILL, FINAL VIEWS AND EXTRACTION
 FINAL_ODB := $(PNR_DIR)/6_final.odb
-STAGE_INPUTS_finish := $(ROUTE_ODB) $(SDC) flow/finish.tcl flow/settings.tcl flow/read_liberty.tcl
+STAGE_INPUTS_finish := $(ECO_ODB) $(SDC) flow/finish.tcl flow/settings.tcl flow/read_liberty.tcl
 
 .PHONY: finish
 finish: $(FINAL_ODB)
 
-$(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/finish.sum
+$(FINAL_ODB): $(ECO_ODB) $(STAMPS)/finish.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/6_final.log flow/finish.tcl > /dev/null
 

@@ -30,8 +30,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Setup is repaired with placement parasitics in the tree stage, with a
+# margin. On global routes with both corners loaded, the resizer had not
+# finished its first setup pass after 25 minutes, so only hold is repaired
+# here, and setup misses left after routing go to the ECO stage.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -20,9 +20,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_buffer_delay 45         ;# ps at SS, BUFx8 into an SRAM clock pin (25 fF)
-set clock_wire_delay 0.3         ;# ps per um on M5 at SS, buffered tree wire
+set clock_wire_delay 0.00166     ;# ps per um2, Elmore delay of an M5 wire (19.3 ohm/um, 0.172 fF/um)
+set sram_source_distance 100     ;# um, from a tree net driver to an SRAM clock pin
 set gate_group_size 20           ;# registers on one clock gate clone
 set hold_margin 10               ;# ps, at SS and FF after the tree
 
 # ROUTING
 set route_adjustment 0.25
+
+# ECO
+set eco_setup_margin 5          ;# ps, on extracted routes
