@@ -211,8 +211,10 @@ run place-6 with a tree built but not repaired.
        short, the pin became the latest sink (333.6 ps) and the long feed
        delayed 1,784 flops by 3 to 5 ps.
      - moderate
-     - Only tree nets within 40 um count, with an Elmore wire term (flow
-       settings ``sram_source_distance`` and ``clock_wire_delay``).
+     - Only tree nets within 100 um count, the buffer stands halfway, and
+       the estimate has an Elmore wire term (flow settings
+       ``sram_source_distance`` and ``clock_wire_delay``). Within 40 um only
+       leaf nets were found near the trial buffers, too late by the buffer.
      - ``make check-clock``
    * - C4
      - The scan shift simulation has no cell delays. A link from a flop on

@@ -26,16 +26,11 @@ estimate_parasitics -placement
 # Only SS is read here, and hold at FF is repaired on the global routes. The
 # flow mode leaves scan_en free, so the shift paths from each flop to the next
 # in its chain are repaired too.
+# A second setup pass with a margin and smaller steps, as at placement, stopped
+# the resizer three times here (SizeUpMove, vector index out of range), so the
+# setup left after one pass goes to the ECO stage on the routed database.
 repair_design
 repair_timing -setup -setup_margin 0
-detailed_placement
-
-# The tree leaves up to 65 ps of skew between lane registers, which the first
-# pass does not recover on the lambda and rate paths (-22 ps on the placement of
-# run place-5). A second pass with a margin and smaller steps follows, as at
-# placement.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 20 -max_passes 200 -max_repairs_per_pass 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -7,6 +7,7 @@ set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}
 
 # DATABASE AND CONSTRAINTS
 read_db $pnr_dir/5_route.odb
+set ::lib_corners {SS FF}
 source $flow_dir/read_liberty.tcl
 set ::SIGNOFF_MODE flow
 set ::env(SIGNOFF_MODE) flow
@@ -19,8 +20,12 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
 
 # EXTRACTED TIMING
+# The kit's rules have one RC corner, which both timing corners read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/5_route.spef
+read_spef -corner ss $pnr_dir/5_route.spef
+read_spef -corner ff $pnr_dir/5_route.spef
 set report_file $pnr_dir/reports/5_eco.rpt
 set report [open $report_file w]
 puts $report [format "routed_wns_ps %.1f" [sta::worst_slack -max]]
@@ -78,6 +83,9 @@ write_db $pnr_dir/5_eco.odb
 
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/5_eco.spef
+read_spef -corner ss $pnr_dir/5_eco.spef
+read_spef -corner ff $pnr_dir/5_eco.spef
 set report [open $report_file a]
 puts $report [format "eco_wns_ps %.1f" [sta::worst_slack -max]]
 puts $report [format "eco_tns_ps %.1f" [sta::total_negative_slack -max]]

@@ -6,7 +6,8 @@ set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constrai
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 
 # DATABASE AND CONSTRAINTS
-read_db $pnr_dir/5_eco.odb
+set routed_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$pnr_dir/5_eco.odb"}]
+read_db $routed_db
 source $flow_dir/read_liberty.tcl
 set ::SIGNOFF_MODE func
 set ::env(SIGNOFF_MODE) func

@@ -66,14 +66,17 @@ $(ECO_ODB): $(ROUTE_ODB) $(STAMPS)/eco.sum
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_eco.log flow/eco.tcl > /dev/null
 
 # FILL, FINAL VIEWS AND EXTRACTION
+# ECO=0 finishes the routed database as it is, without the timing ECO.
+ECO ?= 1
+ROUTED_ODB := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTE_ODB))
 FINAL_ODB := $(PNR_DIR)/6_final.odb
-STAGE_INPUTS_finish := $(ECO_ODB) $(SDC) flow/finish.tcl flow/settings.tcl flow/read_liberty.tcl
+STAGE_INPUTS_finish := $(ROUTED_ODB) $(SDC) flow/finish.tcl flow/settings.tcl flow/read_liberty.tcl
 
 .PHONY: finish
 finish: $(FINAL_ODB)
 
-$(FINAL_ODB): $(ECO_ODB) $(STAMPS)/finish.sum
-	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+$(FINAL_ODB): $(ROUTED_ODB) $(STAMPS)/finish.sum
+	ROUTED_DB=$(ROUTED_ODB) SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/6_final.log flow/finish.tcl > /dev/null
 
 # GDS

@@ -31,9 +31,35 @@ What changed, run by run:
   scan input: the chains still ran by location alone, so most links joined
   two clusters of the tree.
 
-From there the chains follow the clone groups (flow/scan_stitch.tcl), and a
-new placement (place-6) carries the clones and the chains from global
-placement on.
+From there the chains follow the clone groups (flow/scan_stitch.tcl), and the
+clones and chains are made right after global placement, so that placement
+repair buffers the enables.
+
+- place-5 and cts-6: the first placement with clones. Hold buffers fell from
+  5,504 to 1,932, of which 328 end at a scan input. The chains came out
+  1,222 to 1,252 flops long, since a band took whole clone groups.
+- place-6: a group that straddles two bands is split, so the chains are
+  1,237 and 1,238 flops. Setup +15.5 ps at placement.
+- Trials on the place-5 database without repair: with the tree builder's
+  macro insertion delay off (``-no_insertion_delay``) it adds no delay
+  buffers, but the free registers then come 60 ps before the gated ones (209
+  to 330 ps). The default keeps 66 delay buffers and 271 to 327 ps.
+- cts-7 on place-6. The SRAM clock buffers first took tree nets up to 240 um
+  away, and a linear wire term underestimated one pin by 34 ps (design review
+  C3). With a 40 um limit only leaf nets were left near the trial buffers,
+  estimated at 351 to 367 ps. The buffer now stands halfway to a tree net
+  within 100 um, with an Elmore wire term: SRAM pins 304 to 334 ps, registers
+  271 to 327 ps, 478 hold buffers at SS.
+
+The resizer stopped three times with a vector index out of range, twice in
+SizeUpMove: in a second setup pass with a 20 ps margin and five repairs a
+pass (once with SS and FF loaded, once with SS alone), and once in the first
+pass in the session that had built the tree and edited its nets. The tree
+and the repair now run in separate sessions, and the second pass is left
+out, so cts-7 ends at -26.5 ps after one pass. The lane's lambda multiply
+and rate paths are the worst: the tree leaves up to 64 ps between a launch
+and a capture register there, 66 of its buffers being the tree builder's
+delay buffers. What remains goes to the ECO stage on the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +89,13 @@ placement on.
      - 226 to 320
      - -1.6
      - 5,504
+   * - cts-6
+     - 271 to 333
+     - 292 to 334
+     - -22.2
+     - 1,932
+   * - cts-7
+     - 271 to 327
+     - 304 to 334
+     - -26.5
+     - 478 (SS only)

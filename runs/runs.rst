@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow. Slack is setup at SS (0.63 V, 100 C) with
 5% derates and 30 ps uncertainty, in the func mode, ideal clocks. At
 synthesis there are no wires; at placement the wires are estimated from the
-placement. Hold, DRC and overflow are blank where the stage does not give
-them. Cell area at placement is the placed standard cells with taps and
+placement. From the clock tree on, clocks are propagated and slack is in
+the flow mode, with placement parasitics until routing. Hold, DRC and
+overflow are blank where the stage does not give them. Cell area at placement is the placed standard cells with taps and
 repair buffers, without the 5,277 um2 of SRAM. The records beside this table
 say what each run decided.
 
@@ -144,3 +145,91 @@ say what each run decided.
      -
      -
      - cts_first.rst
+   * - cts-3
+     - 083d5dc, place-4 database, gate clones
+     - clock tree, no repair
+     - -891.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - cts-4
+     - 083d5dc, place-4 database
+     - clock tree and repair
+     - -0.1
+     -
+     - +9.5
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - cts-5
+     - 083d5dc, place-4 database, root buffer at the pin
+     - clock tree and repair
+     - -1.6
+     -
+     - +9.5
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - synth-6
+     - 66818ab, 8 threads
+     - synthesis
+     - +47.5
+     - 0
+     - -12.4
+     -
+     -
+     - 72,046
+     - 9,233
+     - clock_tree.rst
+   * - place-5
+     - 66818ab, clones, chains by band and group
+     - placement
+     - +13.7
+     - 0
+     -
+     - 0
+     -
+     - 75,210
+     -
+     - clock_tree.rst
+   * - cts-6
+     - 66818ab, place-5 database
+     - clock tree and repair
+     - -22.2
+     -
+     - +10.0
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - place-6
+     - 66818ab, chains of equal length, 8 threads
+     - placement
+     - +15.5
+     - 0
+     -
+     - 0
+     -
+     - 75,209
+     -
+     - clock_tree.rst
+   * - cts-7
+     - 66818ab, place-6 database
+     - clock tree and repair
+     - -26.5
+     -
+     - +9.9
+     -
+     -
+     -
+     -
+     - clock_tree.rst
