@@ -233,3 +233,25 @@ say what each run decided.
      -
      -
      - clock_tree.rst
+   * - route-1
+     - 66818ab, cts-7 database, 12 threads
+     - global route, hold repair, detailed route stopped in its second pass
+     - -52.4 on global routes
+     -
+     - -6.4
+     - 0
+     - 33,955 after the first pass
+     -
+     -
+     - route_first.rst
+   * - signoff-grt
+     - 66818ab, route-1's global-route database with fill, -j 4
+     - sign-off: gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11,246
+     - route_first.rst

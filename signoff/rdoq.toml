@@ -4,10 +4,14 @@ design = "design.json"
 # The design is large enough that the mutant proofs need longer than the default.
 patience = 4
 
+# The flow's output folder; -D pnr=DIR judges another build of the layout.
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/rdoq_synth.v"
-odb = "build/pnr/6_final.odb"
-gds = "build/pnr/6_final.gds"
+odb = "$pnr/6_final.odb"
+gds = "$pnr/6_final.gds"
 
 # MODES
 [[mode]]

@@ -39,6 +39,27 @@ ran one setup pass, as the flow now does.
 Timing is flat: the macro is one level, so sign-off's timing of it is flat
 timing.
 
+## Sign-off so far
+
+The sign-off command ran on the globally routed database of route-1,
+finished with fill and final views but without detailed routes (run
+signoff-grt: `signoff run signoff/rdoq.toml --only
+gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid -D
+pnr=build/grt`). On that netlist, with its clock tree, gate clones, scan
+chains and hold buffers, every item of these checks passed except the
+pending rows, which it reported as stale:
+
+| check | result |
+| --- | --- |
+| gatesim | all eleven bench runs pass on the final netlist |
+| equiv | equivalent to the RTL with `scan_en` at 0 (`scan_out` not compared) |
+| size, structure, crossings | pass |
+| placement, macros, grid | pass |
+| rtl | the netlist matches the RTL with `scan_en` at 0; 29 of 30,456 compare points rest on 20,000 random cycles, not a proof |
+
+The layout, timing, power and deck checks have not run on a routed
+database.
+
 ## What is closed and what is open
 
 Closed:
@@ -68,8 +89,11 @@ Closed:
 
 Open:
 
-- Routing, the timing ECO, GDS and the whole sign-off run: see the section
-  below and signoff/pending.
+- Detailed routing. The first routing run (route-1, runs/route_first.rst)
+  left 33,955 violations after its first pass, two thirds on M2 and M3, and
+  was stopped in the second. The timing ECO, GDS and the whole sign-off run
+  wait on it, so every check that needs a routed database stands in
+  signoff/pending.
 - Idle power. The gate clones put nearly the whole clock tree above the
   gates, so with no valid input the tree and the 1,017 ungated flops toggle.
   Without a tree the ratio is already 17.3%, and the design review (C1)
