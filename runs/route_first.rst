@@ -57,6 +57,14 @@ What the next routing run changes, from these figures:
    * - detailed routing
      - stopped in the second pass
 
+route-2 repeated the detailed routing of route-1's global routes at 11
+threads, by hand, with ``-droute_end_iter 1`` so as to stop after the first
+pass and give a routed database for the sign-off, however dirty. The first
+pass gave the same picture (33,903 violations, 61 minutes), but the router
+then began its second pass, which is iteration 1, and the run was stopped
+there without a database. A database after the first pass needs
+``-droute_end_iter 0``, or better, the layer adjustments above.
+
 Sign-off before detailed routing
 --------------------------------
 

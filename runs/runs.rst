@@ -255,3 +255,14 @@ say what each run decided.
      -
      - 11,246
      - route_first.rst
+   * - route-2
+     - 66818ab, route-1's global routes, 11 threads
+     - detailed route, first pass only, stopped in the second
+     -
+     -
+     -
+     -
+     - 33,903 after the first pass
+     -
+     -
+     - route_first.rst

@@ -10,15 +10,15 @@ cycle, sends the levels east to the entropy coder and the block's bits north
 on a report chain. Eight copies stand in a column, one per tile column of
 4K60 10-bit 4:2:0.
 
-![Placed rdoq: SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_place.png)
+![Placed rdoq (run place-6): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_place.png)
 
 The design has one lane (`LANES = 1`, chosen from the first synthesis), about
 75,000 standard cells and six SRAM macros on a 207.36 x 129.6 um die. The
 figures below come from the runs named in runs/runs.rst, on the RTL of commit
 66818ab (later commits change tests, flow and documents only): synthesis
-synth-6 and placement place-6 at 8 threads, clock tree cts-7 at 8 threads.
-They were made by the flow of commit 7f0a7ed, except that the tree's repair
-ran one setup pass, as the flow now does.
+synth-6 and placement place-6 at 8 threads, clock tree cts-7 at 8 threads,
+routing route-1 at 12 threads. The synthesis, placement, tree and routing
+stages that made them are those of commit ec24799.
 
 ## Targets
 
@@ -91,7 +91,9 @@ Open:
 
 - Detailed routing. The first routing run (route-1, runs/route_first.rst)
   left 33,955 violations after its first pass, two thirds on M2 and M3, and
-  was stopped in the second. The timing ECO, GDS and the whole sign-off run
+  was stopped in the second. A repeat meant to stop after the first pass
+  (route-2) also went on into the second and was stopped. The next run sets
+  higher global-route adjustments on M2 and M3. The timing ECO, GDS and the whole sign-off run
   wait on it, so every check that needs a routed database stands in
   signoff/pending.
 - Idle power. The gate clones put nearly the whole clock tree above the
