@@ -18,6 +18,7 @@ module rdoq_sram_256x128 (
   logic         read_macro_q;     // macro output holds the word read last cycle
   logic [127:0] macro_data;
   logic         read_clk;
+  logic         pin_clk;
 
   // MACRO PIN REGISTERS
   always_ff @(posedge clk) begin
@@ -30,7 +31,17 @@ module rdoq_sram_256x128 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address and write data registers load only in a request cycle:
+  // the macro reads them only while ce_in (request_q) is high, the cycle
+  // after such a load.
+  rdoq_clock_gate u_pin_gate (
+    .clk       (clk),
+    .enable    (request),
+    .scan_en   (scan_en),
+    .gated_clk (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     address_q <= address;
     write_data_q <= write_data;
   end
