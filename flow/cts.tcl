@@ -78,7 +78,12 @@ estimate_parasitics -placement
 set arrivals [lmap pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   get_property $pin arrival_max_rise
 }]
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# The macros' inputs need about 50 ps of hold at every corner, so the SRAM
+# pins are clocked sram_clock_advance ahead of the mean register arrival:
+# their pin registers then launch later than the macro samples, and fewer
+# hold buffers crowd the pin edges. The read side gains the same in setup.
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$mean_arrival - $sram_clock_advance}]
 
 set sources {}
 foreach inst [$block getInsts] {
@@ -131,8 +136,8 @@ foreach inst $srams {
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   [$inst findITerm clk] connect $sram_net
-  puts [format "CTS %s on %s, estimated %.1f ps against a mean of %.1f ps" [$inst getName] [$best getName] \
-    $best_estimate $target]
+  puts [format "CTS %s on %s, estimated %.1f ps against a target of %.1f ps (mean register arrival %.1f ps)" \
+    [$inst getName] [$best getName] $best_estimate $target $mean_arrival]
   incr index
 }
 global_connect

@@ -44,15 +44,24 @@ $(CTS_ODB): $(PLACE_ODB) $(STAMPS)/cts.sum
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/4_cts.log flow/cts_repair.tcl > /dev/null
 
 # ROUTING
+# Global routing with its repairs, then detailed routing in a session of its
+# own, so that a change to the router's settings restarts from 5_1_grt.
+GRT_ODB := $(PNR_DIR)/5_1_grt.odb
 ROUTE_ODB := $(PNR_DIR)/5_route.odb
-STAGE_INPUTS_route := $(CTS_ODB) $(SDC) flow/route.tcl flow/settings.tcl flow/read_liberty.tcl
+STAGE_INPUTS_grt := $(CTS_ODB) $(SDC) flow/route_global.tcl flow/settings.tcl flow/read_liberty.tcl
+STAGE_INPUTS_route := $(GRT_ODB) flow/route_detail.tcl flow/settings.tcl
 
-.PHONY: route
+.PHONY: grt route
+grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 
-$(ROUTE_ODB): $(CTS_ODB) $(STAMPS)/route.sum
+$(GRT_ODB): $(CTS_ODB) $(STAMPS)/grt.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_route.log flow/route.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_1_grt.log flow/route_global.tcl > /dev/null
+
+$(ROUTE_ODB): $(GRT_ODB) $(STAMPS)/route.sum
+	PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_route.log flow/route_detail.tcl > /dev/null
 
 # TIMING ECO ON THE ROUTED DATABASE
 ECO_ODB := $(PNR_DIR)/5_eco.odb

@@ -24,8 +24,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays break the V6 spacing rule and the M8 to M9 wire check, so both get a wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# Default via arrays break the V6 spacing rule (45 nm, against 34 as pdngen places them) and the M8 to
+# M9 wire check, so both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -19,7 +19,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $pnr_dir/reports/5_route_congestion.rpt -verbose
 
@@ -45,34 +47,19 @@ repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
 
-set report_file $pnr_dir/reports/5_route.rpt
+write_db $pnr_dir/5_1_grt.odb
+
+# REPORTS
+set report_file $pnr_dir/reports/5_1_grt.rpt
 estimate_parasitics -global_routing
 set report [open $report_file w]
 puts $report [format "grt_wns_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "grt_tns_ns %.3f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $report [format "grt_hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $report [format "utilization_pct %.2f" [expr {100.0 * [rsz::utilization]}]]
 close $report
-write_db $pnr_dir/5_1_grt.odb
-
-# DETAILED ROUTE
-detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 10
-
-# Long nets rerouted by the repair can break the antenna ratio again.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas -iterations 1
-  detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $pnr_dir/reports/5_route_antennas.rpt
-if {![design_is_routed]} {
-  error "route: the design has unrouted nets"
-}
-
-global_connect
-write_db $pnr_dir/5_route.odb
-
-# REPORTS
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 tee -append -file $report_file {report_design_area}
-tee -append -file $report_file {report_checks -path_delay max -group_path_count 3 -format end}
-tee -append -file $report_file {report_checks -path_delay min -group_path_count 3 -format end}
+tee -append -file $report_file {report_checks -path_delay max -group_path_count 5 -format end}
+tee -append -file $report_file {report_checks -path_delay min -group_path_count 5 -format end}
+tee -append -file $report_file {report_checks -path_delay max -fields {slew cap fanout}}
+

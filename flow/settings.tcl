@@ -22,11 +22,17 @@ set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_buffer_delay 45         ;# ps at SS, BUFx8 into an SRAM clock pin (25 fF)
 set clock_wire_delay 0.00166     ;# ps per um2, Elmore delay of an M5 wire (19.3 ohm/um, 0.172 fF/um)
 set sram_source_distance 100     ;# um, from a tree net driver to an SRAM clock pin
+set sram_clock_advance 30        ;# ps at SS, SRAM clock pins ahead of the mean register arrival
 set gate_group_size 20           ;# registers on one clock gate clone
 set hold_margin 10               ;# ps, at SS and FF after the tree
 
 # ROUTING
-set route_adjustment 0.25
+# Global-route capacity held back on each layer. M2 and M3 carry the pin
+# access and most vias: route-1, at 0.25 on every layer, left 33,955
+# detailed-route violations, two thirds on M2 and M3, with M4 to M7 a third
+# used or less.
+set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set droute_end_iter 64
 
 # ECO
 set eco_setup_margin 5          ;# ps, on extracted routes
