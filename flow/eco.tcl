@@ -5,9 +5,29 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rdoq.sdc"}]
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 
+# STEP
+# Setup is repaired with SS alone, since the resizer with both corners loaded
+# had not finished a first setup pass in 25 minutes. Hold is repaired next, at
+# SS and FF, on the database that the setup step rerouted.
+set step $::env(ECO_STEP)
+switch $step {
+  setup {
+    set input_db $pnr_dir/5_route.odb
+    set output_db $pnr_dir/5_eco_setup.odb
+    set ::lib_corners {SS}
+  }
+  hold {
+    set input_db $pnr_dir/5_eco_setup.odb
+    set output_db $pnr_dir/5_eco.odb
+    set ::lib_corners {SS FF}
+  }
+  default {
+    error "eco: ECO_STEP must be setup or hold, not '$step'"
+  }
+}
+
 # DATABASE AND CONSTRAINTS
-read_db $pnr_dir/5_route.odb
-set ::lib_corners {SS FF}
+read_db $input_db
 source $flow_dir/read_liberty.tcl
 set ::SIGNOFF_MODE flow
 set ::env(SIGNOFF_MODE) flow
@@ -22,17 +42,26 @@ foreach {layer adjustment} $route_adjustments {
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
 
 # EXTRACTED TIMING
-# The kit's rules have one RC corner, which both timing corners read.
+# The kit's rules have one RC corner, which every timing corner reads.
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $::lib_corners] > 1} {
+    foreach corner $::lib_corners {
+      read_spef -corner [string tolower $corner] $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/5_route.spef
-read_spef -corner ss $pnr_dir/5_route.spef
-read_spef -corner ff $pnr_dir/5_route.spef
-set report_file $pnr_dir/reports/5_eco.rpt
+read_extraction $pnr_dir/5_eco_${step}_in.spef
+set report_file $pnr_dir/reports/5_eco_$step.rpt
 set report [open $report_file w]
-puts $report [format "routed_wns_ps %.1f" [sta::worst_slack -max]]
-puts $report [format "routed_tns_ps %.1f" [sta::total_negative_slack -max]]
-puts $report [format "routed_hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $report [format "before_wns_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "before_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $report [format "before_hold_wns_ps %.1f" [sta::worst_slack -min]]
 close $report
 
 # SNAPSHOT
@@ -46,9 +75,27 @@ foreach inst [$block getInsts] {
 # Pin swaps, gate clones and buffer removal change nets without changing a
 # cell's master or place, so the step below would miss them. They are left out.
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+if {$step eq "setup"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Cells that kept their master and place are locked while the new and resized
+# ones are legalized, so that the legalizer moves nothing else.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Every net on a changed, moved or new cell loses its wires and is routed again.
 set touched [dict create]
@@ -71,25 +118,25 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO [dict size $touched] nets routed again"
+puts "ECO $step: [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $pnr_dir/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $pnr_dir/reports/5_eco_antennas.rpt
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $pnr_dir/reports/5_eco_${step}_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+}
+check_antennas -report_file $pnr_dir/reports/5_eco_${step}_antennas.rpt
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
-write_db $pnr_dir/5_eco.odb
+write_db $output_db
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/5_eco.spef
-read_spef -corner ss $pnr_dir/5_eco.spef
-read_spef -corner ff $pnr_dir/5_eco.spef
+read_extraction $pnr_dir/5_eco_$step.spef
 set report [open $report_file a]
-puts $report [format "eco_wns_ps %.1f" [sta::worst_slack -max]]
-puts $report [format "eco_tns_ps %.1f" [sta::total_negative_slack -max]]
-puts $report [format "eco_hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $report "touched_nets [dict size $touched]"
+puts $report [format "after_wns_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "after_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $report [format "after_hold_wns_ps %.1f" [sta::worst_slack -min]]
 close $report

@@ -71,8 +71,10 @@ STAGE_INPUTS_eco := $(ROUTE_ODB) $(SDC) flow/eco.tcl flow/settings.tcl flow/read
 eco: $(ECO_ODB)
 
 $(ECO_ODB): $(ROUTE_ODB) $(STAMPS)/eco.sum
-	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_eco.log flow/eco.tcl > /dev/null
+	ECO_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_eco_setup.log flow/eco.tcl > /dev/null
+	ECO_STEP=hold SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_eco_hold.log flow/eco.tcl > /dev/null
 
 # FILL, FINAL VIEWS AND EXTRACTION
 # ECO=0 finishes the routed database as it is, without the timing ECO.
