@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gate_cells import write_cells
+from clock_tree import TreeError, find_tree
 
 ROOT = Path(__file__).resolve().parent.parent
 SAIF_SCOPE = "rdoq_power_tb/bench/dut"
@@ -29,7 +30,11 @@ def build(args, netlist, out):
     cells = write_cells(out / "cells", own_sequential=True)
     sources = [*cells, *sorted(str(path) for path in (ROOT / "sim").glob("*.sv")), str(netlist),
                str(ROOT / "tb" / "rdoq_tb.sv"), str(ROOT / "tb" / "rdoq_power_tb.sv")]
-    options = ["--binary", "--timing", "--trace-saif", "--trace-underscore", "--timescale", "1ns/1ps",
+    # Verilator 5.046 stops in V3Localize ("AstVarRef not under function") on
+    # the placed netlist and every later one, with or without the clock tree,
+    # whenever SAIF tracing is on. Turning off its gate optimisation avoids
+    # the fault, at about ten times the simulation time.
+    options = ["--binary", "--timing", "--trace-saif", "--trace-underscore", "-fno-gate", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", "rdoq_power_tb"]
     command = ["verilator", *options, "-j", str(args.jobs), "--Mdir", str(out / "obj"), *sources]
@@ -172,6 +177,20 @@ def annotation(text, window):
     return counts
 
 
+def breakdown(text, window, total):
+    groups = re.findall(rf"^GROUP {window} (\w+) cells (\d+) internal (\S+) switching (\S+) leakage (\S+) total (\S+)$",
+                        text, re.M)
+    if len(groups) != 5:
+        raise CheckError(f"no power by cell group for the {window} window")
+    if abs(sum(float(group[5]) for group in groups) - total) > 1e-3 * total:
+        raise CheckError(f"the cell groups of the {window} window do not add up to its total")
+    print(f"idle_power: {window:<5} {'group':<14} {'cells':>6} {'internal':>9} {'switching':>9} {'leakage':>9} "
+          f"{'total':>9} mW")
+    for name, cells, *figures in groups:
+        values = " ".join(f"{float(value) * 1e3:9.4f}" for value in figures)
+        print(f"idle_power: {window:<5} {name:<14} {int(cells):6d} {values}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/pnr/6_final.v")
@@ -202,6 +221,16 @@ def main():
         if args.no_parasitics:
             print("idle_power: no parasitics read, figures are for development only")
 
+        # CLOCK TREE
+        buffers, tree = find_tree(netlist.read_text())
+        if args.ideal_clock and buffers:
+            raise CheckError(f"--ideal-clock, but the netlist has {len(buffers)} clock tree buffers")
+        if not args.ideal_clock and not buffers:
+            raise CheckError("the netlist has no clock tree buffers, and --ideal-clock is not given")
+        tree_list = out / "tree_buffers.txt"
+        tree_list.write_text("".join(name.lstrip("\\") + "\n" for name in sorted(buffers)))
+        print(f"idle_power: {len(buffers)} clock tree buffers under {len(set(tree.values()))} roots")
+
         # ACTIVITY
         if args.load_saif:
             saifs = {"load": Path(args.load_saif).resolve(), "idle": Path(args.idle_saif).resolve()}
@@ -214,7 +243,8 @@ def main():
 
         # POWER
         environment = dict(os.environ, NETLIST=str(netlist), SPEF=spef, IDEAL_CLOCK=str(int(args.ideal_clock)),
-                           LOAD_SAIF=str(saifs["load"]), IDLE_SAIF=str(saifs["idle"]), SAIF_SCOPE=SAIF_SCOPE)
+                           LOAD_SAIF=str(saifs["load"]), IDLE_SAIF=str(saifs["idle"]), SAIF_SCOPE=SAIF_SCOPE,
+                           TREE_BUFFERS=str(tree_list))
         start = time.monotonic()
         try:
             run = subprocess.run(["openroad", "-no_init", "-exit", "-threads", str(min(args.jobs, 4)),
@@ -232,6 +262,8 @@ def main():
         srams = re.findall(r"^POWER srams (\d+)$", text, re.M)
         if srams != ["6"]:
             raise CheckError(f"expected six SRAM instances, found {srams[0] if srams else 'none'}")
+        if re.findall(r"^POWER tree_buffers (\d+)$", text, re.M) != [str(len(buffers))]:
+            raise CheckError(f"openroad did not find the {len(buffers)} clock tree buffers")
 
         power = {}
         for window in WINDOWS:
@@ -252,7 +284,8 @@ def main():
             power[window] = total - sram
             print(f"idle_power: {window} total {total * 1e3:.3f} mW, SRAMs {sram * 1e3:.3f} mW, "
                   f"standard cells {power[window] * 1e3:.3f} mW")
-    except (CheckError, FileNotFoundError) as error:
+            breakdown(text, window, total)
+    except (CheckError, TreeError, FileNotFoundError) as error:
         print(f"idle_power: FAIL, {error}")
         return 1
 
