@@ -191,9 +191,15 @@ run place-6 with a tree built but not repaired.
        (13.3%) did not count. The estimate with the tree is 22 to 30% of
        full load, against 15%.
      - serious
-     - Open. To be measured on the routed netlist. The fix is to clone only
-       gates whose enables need it and to use larger groups where the enable
-       has slack.
+     - Open. Measured on the tree netlist of cts-8 without parasitics: 25.3%
+       of full load, with 2.9 of the 4.5 mW idle in the 306 tree buffers
+       above the gates. Leaving whole every gate whose enable has 250 ps of
+       ideal-clock slack (83 of 93, trial cts-x4) keeps the enables met, but
+       the tree builder then spreads the registers over 300 to 400 ps and
+       puts an SRAM pin at 441 ps, against 350 ps and 80 ps of skew, and
+       idle still reads 22.8%, with 2.1 mW in the tree. The fix needs whole
+       gates at the root, a short ungated trunk to them, and their branches
+       balanced against the free ones.
      - ``make idle-power``
    * - C2
      - The clone groups are cut by count along the longer axis, so a group can

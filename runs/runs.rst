@@ -266,3 +266,58 @@ say what each run decided.
      -
      -
      - route_first.rst
+   * - synth-7
+     - 0399715, trial buffer pin registers gated
+     - synthesis
+     - +47.5
+     - 0
+     - -12.4
+     -
+     -
+     - 72,048
+     - 9,234
+     - full_pass.rst
+   * - place-7
+     - 0399715, 12 threads
+     - placement
+     - +19.4
+     - 0
+     -
+     - 0
+     -
+     - 75,337
+     - 10,636
+     - full_pass.rst
+   * - cts-8
+     - 0399715, place-7 database, SRAM pins 30 ps ahead
+     - clock tree and repair
+     - -2.4
+     -
+     - +10.2
+     -
+     -
+     -
+     -
+     - full_pass.rst
+   * - route-3
+     - 0399715, cts-8 database, adjustments by layer, 12 threads
+     - global route and hold repair
+     - -65.3 on global routes
+     - -7.0
+     - -2.5
+     - 0
+     -
+     -
+     - 11,326
+     - full_pass.rst
+   * - cts-x4
+     - 0399715, gates with 250 ps of enable slack left whole, 3 threads
+     - placement and clock tree (trial)
+     - 0.0
+     -
+     - +10.0
+     -
+     -
+     -
+     -
+     - full_pass.rst
