@@ -92,7 +92,8 @@ Closed:
 - Global routing with adjustments by layer, without overflow (route-3).
 - The project's own checks, each seen to fail on a bad input: insertion
   delay and skew (`make check-clock`), SLVT share (`make check-cells`), scan
-  shift simulation (`make scan-shift`), idle power (`make idle-power`, now on
+  shift simulation (`make scan-shift`, passing on the netlist of cts-8 with
+  its tree and hold buffers: eight chains, 9,902 flops, 370 s in Icarus), idle power (`make idle-power`, now on
   a netlist with the clock tree), and the floorplan and scan check.
 
 Open:
