@@ -131,4 +131,28 @@ The second pass took 86 minutes and brought them to 4,982::
         elapsed time = 01:26:11, memory = 24724.39 (MB).
     [INFO DRT-0199]   Number of violations = 4982.
 
-ROUTE_TAIL
+The third pass was still running when the session's time ran out, so the
+run ended without a routed database. Two passes took two and a half hours,
+and the router ends only when clean or at 64 passes. The next run either
+bounds the passes, so that a dirty database reaches the ECO and sign-off, or
+lowers the cell density first (62.2% after hold repair on global routes).
+
+Sign-off before detailed routing
+--------------------------------
+
+While detailed routing ran, route-3's global-route database was finished
+with fill and final views in a folder of its own (run signoff-grt3; the
+extraction had no wires to read, so there is no SPEF) and judged by the
+sign-off command with ``--only
+gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid -D
+pnr=build/grt3 -j 3``. Every check passed on the frozen RTL's netlist, with
+its tree, clones, chains and hold buffers::
+
+    PASS  gatesim      22 of 22 items passed, 660 s
+    PASS  equiv        6 of 6 items passed, 136 s
+    PASS  rtl          7 of 7 items passed, 1597 s
+            note: not a full proof: 26 of 30456 compare points rest on 20000 random cycles
+    figures: synth_cells=71317 die_area_um2=26874 core_area_um2=26678 cell_area_um2=11212
+
+The scan shift simulation passed on the netlist of cts-8 (eight chains,
+9,902 flops, 370 s in Icarus).

@@ -321,3 +321,25 @@ say what each run decided.
      -
      -
      - full_pass.rst
+   * - signoff-grt3
+     - 0399715, route-3's global-route database with fill, -j 3
+     - sign-off: gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11,212
+     - full_pass.rst
+   * - route-3 detailed
+     - 0399715, route-3's global routes, 12 threads
+     - detailed route, stopped by the end of the session in its third pass
+     -
+     -
+     -
+     -
+     - 27,103 after the first pass, 4,982 after the second
+     -
+     -
+     - full_pass.rst

@@ -17,7 +17,7 @@ The design has one lane (`LANES = 1`, chosen from the first synthesis), about
 figures below come from the runs named in runs/runs.rst (runs/full_pass.rst
 for this pass), all at 12 threads on the RTL of commit 0399715: synthesis
 synth-7, placement place-7, clock tree cts-8 and global routing route-3,
-made by the stages of commit cdf55b6.
+made by the stages of commit cdf55b6, and the sign-off run signoff-grt3.
 
 ## RTL freeze
 
@@ -60,11 +60,21 @@ back. Detailed routing from it ran 62 minutes for its first pass (27,103
 violations, most on M2 and M3) and 86 for its second (4,982), and was still
 in its third pass when this commit was made, so no routed database, GDS or
 whole sign-off run exists yet (runs/full_pass.rst). The sign-off checks that
-need no detailed routes passed on route-1's global-route database in the
-previous pass (run signoff-grt, runs/route_first.rst): gatesim, size, equiv,
-rtl (29 of 30,456 compare points by random simulation, not a proof),
-structure, crossings, placement, macros and grid. The layout, timing, power
-and deck checks wait for the routed database and stand in signoff/pending.
+need no detailed routes passed on route-3's global-route database, finished
+with fill and final views (run signoff-grt3, `signoff run signoff/rdoq.toml
+--only gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid -D
+pnr=build/grt3`):
+
+| check | result |
+| --- | --- |
+| gatesim | all eleven bench runs pass on that netlist |
+| equiv | equivalent to the RTL with `scan_en` at 0 (`scan_out` not compared) |
+| rtl | the netlist matches the RTL with `scan_en` at 0; 26 of 30,456 compare points rest on 20,000 random cycles, not a proof |
+| size, structure, crossings | pass |
+| placement, macros, grid | pass |
+
+The layout, timing, power and deck checks wait for the routed database and
+stand in signoff/pending.
 
 ## What is closed and what is open
 
@@ -100,8 +110,8 @@ Open:
 
 - Detailed routing, and with it the timing ECO, GDS and the whole sign-off
   run in both modes. Two passes of detailed routing take two and a half
-  hours at 12 threads, and the router ends only when clean. The cell
-  density (62% with 1,502 hold buffers and 414 clones) crowds M2 pin access.
+  hours at 12 threads, and the router ends only when clean. The next run
+  bounds the passes or lowers the cell density (62.2% after hold repair).
 - Idle power: 25.3% on the netlist of cts-8 (design review C1). The 507
   gates and clones hang from 154 leaf buffers, so 2.9 mW of the 4.5 mW idle
   is in the tree above them. Gates left whole where their enables allow
