@@ -129,7 +129,7 @@ signoff-run: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 signoff:
-	scripts/signoff.sh NUM_CORES=$(NUM_CORES)
+	scripts/signoff.sh NUM_CORES=$(NUM_CORES) ECO=$(ECO)
 
 xcheck:
 	scripts/xcheck.sh

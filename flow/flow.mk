@@ -77,8 +77,9 @@ $(ECO_ODB): $(ROUTE_ODB) $(STAMPS)/eco.sum
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_eco_hold.log flow/eco.tcl > /dev/null
 
 # FILL, FINAL VIEWS AND EXTRACTION
-# ECO=0 finishes the routed database as it is, without the timing ECO.
-ECO ?= 1
+# ECO=0, the default, finishes the routed database as it is: as in the recorded
+# full pass. ECO=1 puts the timing ECO stage in between.
+ECO ?= 0
 ROUTED_ODB := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTE_ODB))
 FINAL_ODB := $(PNR_DIR)/6_final.odb
 STAGE_INPUTS_finish := $(ROUTED_ODB) $(SDC) flow/finish.tcl flow/settings.tcl flow/read_liberty.tcl
