@@ -23,7 +23,9 @@ all: $(PLACE_ODB)
 # A stage's stamp holds a checksum of its inputs and is rewritten only when the
 # checksum changes, so a stage is redone on a change of content, not of date.
 # Each stage lists its inputs in STAGE_INPUTS_name and depends on
-# $(STAMPS)/name.sum.
+# $(STAMPS)/name.sum. The stamp holds the previous stage's output too, which
+# it waits for, so a stage that is redone with the same result does not
+# redo the stages after it.
 $(STAMPS)/%.sum: FORCE
 	@scripts/stamp.sh $@ $(STAGE_INPUTS_$*)
 

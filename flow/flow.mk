@@ -6,7 +6,8 @@ STAGE_INPUTS_floorplan := $(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl flow/pdn.tc
 
 floorplan: $(FLOORPLAN_ODB)
 
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(STAMPS)/floorplan.sum
+$(STAMPS)/floorplan.sum: | $(SYNTH_NETLIST)
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.sum
 	mkdir -p $(PNR_DIR)/reports
 	NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
@@ -18,7 +19,8 @@ STAGE_INPUTS_place := $(FLOORPLAN_ODB) $(SDC) flow/place.tcl flow/scan_swap.tcl 
 
 place: $(PLACE_ODB)
 
-$(PLACE_ODB): $(FLOORPLAN_ODB) $(STAMPS)/place.sum
+$(STAMPS)/place.sum: | $(FLOORPLAN_ODB)
+$(PLACE_ODB): $(STAMPS)/place.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/3_place.log flow/place.tcl > /dev/null
 	klayout -zz -rd def_file=$(PNR_DIR)/3_place.def -rd image_file=$(PNR_DIR)/reports/3_place.png \
@@ -37,7 +39,8 @@ STAGE_INPUTS_cts := $(PLACE_ODB) $(SDC) flow/cts.tcl flow/cts_repair.tcl flow/se
 .PHONY: cts
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACE_ODB) $(STAMPS)/cts.sum
+$(STAMPS)/cts.sum: | $(PLACE_ODB)
+$(CTS_ODB): $(STAMPS)/cts.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/4_1_tree.log flow/cts.tcl > /dev/null
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
@@ -55,11 +58,13 @@ STAGE_INPUTS_route := $(GRT_ODB) flow/route_detail.tcl flow/settings.tcl
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 
-$(GRT_ODB): $(CTS_ODB) $(STAMPS)/grt.sum
+$(STAMPS)/grt.sum: | $(CTS_ODB)
+$(GRT_ODB): $(STAMPS)/grt.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_1_grt.log flow/route_global.tcl > /dev/null
 
-$(ROUTE_ODB): $(GRT_ODB) $(STAMPS)/route.sum
+$(STAMPS)/route.sum: | $(GRT_ODB)
+$(ROUTE_ODB): $(STAMPS)/route.sum
 	PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_route.log flow/route_detail.tcl > /dev/null
 
@@ -70,7 +75,8 @@ STAGE_INPUTS_eco := $(ROUTE_ODB) $(SDC) flow/eco.tcl flow/settings.tcl flow/read
 .PHONY: eco
 eco: $(ECO_ODB)
 
-$(ECO_ODB): $(ROUTE_ODB) $(STAMPS)/eco.sum
+$(STAMPS)/eco.sum: | $(ROUTE_ODB)
+$(ECO_ODB): $(STAMPS)/eco.sum
 	ECO_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_eco_setup.log flow/eco.tcl > /dev/null
 	ECO_STEP=hold SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
@@ -87,7 +93,8 @@ STAGE_INPUTS_finish := $(ROUTED_ODB) $(SDC) flow/finish.tcl flow/settings.tcl fl
 .PHONY: finish
 finish: $(FINAL_ODB)
 
-$(FINAL_ODB): $(ROUTED_ODB) $(STAMPS)/finish.sum
+$(STAMPS)/finish.sum: | $(ROUTED_ODB)
+$(FINAL_ODB): $(STAMPS)/finish.sum
 	ROUTED_DB=$(ROUTED_ODB) SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/6_final.log flow/finish.tcl > /dev/null
 
