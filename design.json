@@ -47,6 +47,7 @@
     "plusargs": [
       "+test=normal +seed=1",
       "+test=normal +seed=2 +bp=60 +gap=40",
+      "+test=normal +seed=11 +bp=10 +trial_stall=30",
       "+test=reset +seed=3 +bp=20 +gap=10",
       "+test=tile +seed=4 +bp=10",
       "+test=reload +seed=5 +bp=10 +gap=10",

@@ -94,6 +94,7 @@ module rdoq_tb;
   int    hold_level_to;
   int    hold_report_from;
   int    hold_report_to;
+  int    trial_stall;               // cycles trial_out_ready stays low once dropped
 
   // RUN STATE
   int  cycle;
@@ -124,6 +125,7 @@ module rdoq_tb;
 
   bit  level_hold;
   bit  report_hold;
+  int  trial_stall_left;
 
   // throughput accounting
   int  first_accept_cycle;
@@ -252,6 +254,7 @@ module rdoq_tb;
     report_in_segment = 0;
     level_hold = 1'b0;
     report_hold = 1'b0;
+    trial_stall_left = 0;
     first_accept_cycle = 0;
     first_accept_ns = 0.0;
     last_result_cycle = 0;
@@ -284,6 +287,7 @@ module rdoq_tb;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 0;
     if (!$value$plusargs("bp=%d", bp_percent)) bp_percent = 0;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 1000000;
+    if (!$value$plusargs("trial_stall=%d", trial_stall)) trial_stall = 1;
     begin
       string text;
       hold_level_from = 0;
@@ -325,8 +329,8 @@ module rdoq_tb;
       fail_count++;
       finish_run();
     end else begin
-      $display("RUN test %s seed %0d gap %0d bp %0d hold_level %0d:%0d hold_report %0d:%0d period %0.3f ns",
-               test_name, seed, gap_percent, bp_percent, hold_level_from, hold_level_to,
+      $display("RUN test %s seed %0d gap %0d bp %0d trial_stall %0d hold_level %0d:%0d hold_report %0d:%0d period %0.3f ns",
+               test_name, seed, gap_percent, bp_percent, trial_stall, hold_level_from, hold_level_to,
                hold_report_from, hold_report_to, period_ns);
       $display("RUN records in %0d trial %0d level %0d report %0d pass %0d",
                stimulus_count, trial_count, level_count, report_count, passing_count);
@@ -546,7 +550,15 @@ module rdoq_tb;
       trial_random = next_random(trial_random);
       level_random = next_random(level_random);
       report_random = next_random(report_random);
-      trial_out_ready = !below(trial_random, bp_percent);
+      // A stall longer than a trial leaves a result half sent while the next
+      // trial finishes behind it.
+      if (trial_stall_left > 0) begin
+        trial_out_ready = 1'b0;
+        trial_stall_left--;
+      end else begin
+        trial_out_ready = !below(trial_random, bp_percent);
+        if (!trial_out_ready) trial_stall_left = trial_stall - 1;
+      end
       level_out_ready = !level_hold && !below(level_random, bp_percent);
       report_out_ready = !report_hold && !below(report_random, bp_percent);
     end
