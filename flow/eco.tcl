@@ -123,8 +123,11 @@ global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE
+# The routed database may still hold violations from its bounded route, and
+# the router works on all of them, so the ECO's route is bounded too.
+set eco_route_passes 3
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $pnr_dir/reports/5_eco_${step}_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+  detailed_route -output_drc $pnr_dir/reports/5_eco_${step}_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 }
 check_antennas -report_file $pnr_dir/reports/5_eco_${step}_antennas.rpt
 if {![design_is_routed]} {

@@ -10,12 +10,10 @@ read_db $pnr_dir/5_1_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
-# The first route is bounded at two search-and-repair passes. route-3, at
-# 12 threads, took 62 minutes for the first pass (27,103 violations left)
-# and 86 for the second (4,982 left), and had not finished the third when
-# it was stopped, so an unbounded route leaves no time for the sign-off.
-# Violations left over are listed by the sign-off's routing and drc checks.
-# The ECO's incremental routes keep settings.tcl's droute_end_iter.
+# The first route is bounded. The router counts its passes from zero, so an
+# end of 2 gives three passes: route-4 took 57, 99 and 73 minutes at 12
+# threads and left 3,727 violations, which the sign-off's routing and drc
+# checks list. Unbounded, it would run on to 64 passes.
 set route_passes 2
 set antenna_route_passes 1
 detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -droute_end_iter $route_passes -verbose 1 \
