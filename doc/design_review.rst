@@ -199,7 +199,8 @@ run place-6 with a tree built but not repaired.
        puts an SRAM pin at 441 ps, against 350 ps and 80 ps of skew, and
        idle still reads 22.8%, with 2.1 mW in the tree. The fix needs whole
        gates at the root, a short ungated trunk to them, and their branches
-       balanced against the free ones.
+       balanced against the free ones. On the routed netlist of route-4 with
+       its SPEF it reads 25.9%, with 3.7 of the 5.2 mW idle in the tree.
      - ``make idle-power``
    * - C2
      - The clone groups are cut by count along the longer axis, so a group can

@@ -156,3 +156,120 @@ its tree, clones, chains and hold buffers::
 
 The scan shift simulation passed on the netlist of cts-8 (eight chains,
 9,902 flops, 370 s in Icarus).
+
+Bounded detailed routing (route-4)
+----------------------------------
+
+route-4 is the detailed route of route-3's global routes, bounded so that a
+routed database reaches the sign-off in one session. With
+``-droute_end_iter 2`` the router ran three passes, since it counts them from
+zero. The first two repeated route-3 exactly at the same 12 threads (27,103
+and 4,982 violations), and the third took 73 minutes::
+
+    [INFO DRT-0199]   Number of violations = 3727.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    105      0     50      0      4      0      1
+    EOL                  0    187      0     44      0     61      0      7      0      0      0
+    Metal Spacing       66     97      0    910      0    154      0     40      0      2      0
+    Recheck              3    206      0    134      0     13      0      0      0      0      0
+    Short                0    101      1     25      0    118      0      6      0      1      0
+    eolKeepOut           0    915      0    182      0    267      0     27      0      0      0
+    [INFO DRT-0267] cpu time = 43:53:03, elapsed time = 03:48:29, memory = 23264.21 (MB), peak = 28288.02 (MB)
+
+Two thirds of what is left lies on M2 and M3, as in every earlier route.
+The kit's technology LEF has no antenna rules, so ``check_antennas`` found
+nothing and no antenna pass ran. Total wire length is 525,413 um, with
+864,727 vias.
+
+The routed database was finished without the timing ECO (``ECO=0``): fill,
+final views and the SPEF took 3.5 minutes. On the extracted routes setup is
+-101.1 ps at SS, against -65.3 ps on global routes. The worst path is the
+one route-3 found, from the CDF store's pending flag through the register
+file's read select into the adaptation operands. Its clocks are now 37 ps
+apart, so most of the loss is in the data path, where the detailed routes of
+a net that crosses three units cost a NAND2x2 in the register file 152 ps::
+
+     293.35  293.35   clock network delay (propagated)
+     151.62  716.48 ^ u_regfile._8236_/Y (NAND2x2_ASAP7_75t_SL)
+     255.98 1255.98   clock network delay (propagated)
+    -101.14   slack (VIOLATED)
+
+The first whole sign-off (signoff-1)
+------------------------------------
+
+signoff-1 ran ``signoff run signoff/rdoq.toml -j 11 --record`` on route-4's
+GDS, with the bench of commit f0e19b2 (a twelfth run with long stalls on
+``trial_out``), in 45 minutes::
+
+    SIGNOFF FAIL rdoq (not signed off): 22 passed; failed: clocks; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The list of open items had been written before the run, and its row for
+clocks was a guess that proved wrong: the check found nothing to fail, and
+a row under which nothing fails is itself a failure. The row was removed
+and clocks was run again alone (rdoq.clocks, ``--only clocks``, 12
+minutes), where it passed::
+
+    PASS  clocks       10 of 10 items passed, 715 s
+
+What the run found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - routing
+     - no opens; 3,124 rule violations, 240 of them shorts, most of the
+       rest end-of-line keep-out on M2 (915) and spacing on M3 (795)
+   * - drc
+     - 191 markers in M4.AUX.3, M4.S.1, M4.S.2, M5.S.2, V4.S.1-2-3 and
+       V6.S.1-2-3 on 55 of 273 windows, on layers where the router left
+       violations (not matched place by place); 57,571
+       markers in the 16 rules that stock blocks break too
+   * - lvs
+     - 120 shorts, VDD to VSS among them; no opens
+   * - slack
+     - setup -101.1 ps in func at SS (162 endpoints, 2.75 ns), +182.8 at
+       TT, +309.4 at FF; shift +3.90 ns; hold -10.1 ps at FF on three SRAM
+       write data pins in both modes, +23.6 at SS
+   * - electrical
+     - 12 pins over the 320 ps slew limit at SS, worst 366 ps
+   * - power, ir
+     - 64.9 mW on the workload, 44.9 of it in the SRAMs' stated figures;
+       static drop 0.82% (5.8 mV)
+   * - clocks
+     - mean arrival 268 ps at SS, skew 57 ps, clock-pin slew 59 ps
+   * - rtl
+     - pass; 26 of 30,456 compare points rest on 20,000 random cycles
+   * - mutants
+     - 27 of 30 caught, 18 of 20 in control logic
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-clock``
+     - SS: 311.8 ps, skew 60.9 ps; FF: 212.3 ps, skew 40.9 ps, over 9,902
+       flops and six SRAM pins; 136 drivers without parasitics in the SPEF,
+       none on the clock
+   * - ``make check-cells``
+     - SLVT 25.73% of 78,955 cells
+   * - ``make scan-shift``
+     - eight chains, 9,902 flops, 475 s in Icarus
+   * - ``make idle-power``
+     - 25.9%: idle 5.174 mW against load 19.939 mW, TT with the SPEF
+
+Idle power with parasitics is 25.9%, against 25.3% on the tree netlist
+without them, and the tree's share stays where it was::
+
+    idle_power: idle  tree             1827    1.9502    1.5949    0.1642    3.7093
+    idle_power: idle  gates             507    0.2899    0.0000    0.0203    0.3102
+    idle_power: idle  sequential       9902    0.8133    0.0000    0.0351    0.8485
+    idle_power: FAIL, idle 5.174 mW against load 19.939 mW, ratio 25.9% (limit 15%)
+
+Not done in this pass: the timing ECO on a routed database, more router
+passes, and the tree of our own for idle power. The SPEF has 136 drivers
+without parasitics, none on the clock, which we have not traced.

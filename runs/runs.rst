@@ -343,3 +343,25 @@ say what each run decided.
      -
      -
      - full_pass.rst
+   * - route-4
+     - 0399715, route-3's global routes, passes bounded at three, 12 threads
+     - detailed route, then fill and SPEF without the ECO
+     - -101.1 on extracted routes
+     - -2.75
+     - +23.6 at SS
+     -
+     - 3,727
+     - 78,955
+     - 11,212
+     - full_pass.rst
+   * - signoff-1
+     - 0399715, route-4's GDS, bench of f0e19b2, -j 11
+     - whole sign-off, func and shift at SS, TT and FF
+     - -101.1
+     - -2.75
+     - -10.1 at FF
+     -
+     - 191 deck markers on 55 of 273 windows
+     - 78,955
+     - 11,212
+     - full_pass.rst

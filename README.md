@@ -10,14 +10,15 @@ cycle, sends the levels east to the entropy coder and the block's bits north
 on a report chain. Eight copies stand in a column, one per tile column of
 4K60 10-bit 4:2:0.
 
-![Placed rdoq (run place-7): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_place.png)
+![Routed and filled rdoq (run route-4): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
 
 The design has one lane (`LANES = 1`, chosen from the first synthesis), about
-75,000 standard cells and six SRAM macros on a 207.36 x 129.6 um die. The
+79,000 standard cells and six SRAM macros on a 207.36 x 129.6 um die. The
 figures below come from the runs named in runs/runs.rst (runs/full_pass.rst
 for this pass), all at 12 threads on the RTL of commit 0399715: synthesis
-synth-7, placement place-7, clock tree cts-8 and global routing route-3,
-made by the stages of commit cdf55b6, and the sign-off run signoff-grt3.
+synth-7, placement place-7, clock tree cts-8, global routing route-3 and
+detailed routing route-4, made by the flow of commit f475eb3, and the whole
+sign-off run signoff-1 on route-4's GDS with the bench of commit f0e19b2.
 
 ## RTL freeze
 
@@ -38,43 +39,54 @@ cts-x4), so the enables need no earlier registers.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +19.4 ps at placement (place-7); -2.4 ps after the tree, placement parasitics (cts-8); -65.3 ps on global routes (route-3) | open |
-| hold at SS and FF | slack >= 0 | +10.2 ps at SS after the tree (cts-8); -2.5 ps at SS and FF on global routes after 1,502 hold buffers (route-3) | open |
-| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, on the RTL; 0.913 also on the netlist of cts-8) | met |
-| SLVT share of cells | <= 28% | 24.2% at placement (place-7) | met at placement |
-| clock insertion delay | <= 350 ps | 261 to 313 ps at registers, 284 to 313 ps at SRAM pins, SS, placement parasitics (cts-8) | met before routing |
-| clock skew | <= 80 ps | 52 ps over every register and SRAM pin, same run | met before routing |
-| idle standard-cell power against full load | <= 15% | 25.3% on the netlist of cts-8 with its tree, TT, no parasitics | missed |
-| starting utilization | 54% | 53.7% at the floorplan, 59.7% after placement repair, 62.2% after hold repair on global routes | met |
-| static IR drop | <= 3% a rail | not run | open |
-| cells (planned 54,000, limit 108,000) | | 72,048 synthesized, 75,337 placed | within the limit |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -101.1 ps in func, 162 endpoints, 2.75 ns in all, on route-4's extracted routes (signoff-1); met in shift | missed |
+| hold at SS and FF | slack >= 0 | -10.1 ps at FF, 3 endpoints into SRAM write data pins, in func and shift (signoff-1); met at SS | missed |
+| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload` on the RTL, signoff-1; every bench run also passes on route-4's netlist) | met |
+| SLVT share of cells | <= 28% | 25.7% of 78,955 cells (`make check-cells`, route-4) | met |
+| clock insertion delay | <= 350 ps | 311.8 ps at SS, 212.3 ps at FF, over every register and SRAM pin (`make check-clock`, route-4's SPEF) | met |
+| clock skew | <= 80 ps | 60.9 ps at SS, 40.9 ps at FF, same run | met |
+| idle standard-cell power against full load | <= 15% | 25.9% on route-4's netlist with its SPEF, TT: idle 5.174 mW against load 19.939 mW (`make idle-power`) | missed |
+| starting utilization | 54% | 53.7% at the floorplan, 62% routed | met |
+| static IR drop | <= 3% a rail | 0.82% (5.8 mV), static, at the workload's power (signoff-1) | met |
+| cells (planned 54,000, limit 108,000) | | 72,048 synthesized, 78,955 routed without fill and taps | within the limit |
 | outline | height whole 10.8 um pitches, width 1.6 times | 129.6 um = 12 pitches, 207.36 um | met |
 
 Timing is flat: the macro is one level, so sign-off's timing of it is flat
 timing.
 
-## Routing and sign-off so far
+## Sign-off
 
-Global routing (route-3) had no overflow, with 0.5 of M2 and 0.4 of M3 held
-back. Detailed routing from it ran 62 minutes for its first pass (27,103
-violations, most on M2 and M3) and 86 for its second (4,982), and was still
-in its third pass when this commit was made, so no routed database, GDS or
-whole sign-off run exists yet (runs/full_pass.rst). The sign-off checks that
-need no detailed routes passed on route-3's global-route database, finished
-with fill and final views (run signoff-grt3, `signoff run signoff/rdoq.toml
---only gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid -D
-pnr=build/grt3`):
+The whole sign-off run signoff-1 (`signoff run signoff/rdoq.toml -j 11
+--record`, 45 minutes) judged route-4's routed, filled GDS in the func
+and shift modes at SS, TT and FF. Its verdict is SIGNOFF FAIL with 22 checks passed.
+The failure of clocks came only from a stale row in the list of open items
+(nothing failed under it). With that row removed, clocks passed alone
+(run rdoq.clocks, `--only clocks`), so what is left open is routing, drc,
+lvs, slack and electrical. The runs table
+and runs/full_pass.rst hold its lines.
 
 | check | result |
 | --- | --- |
-| gatesim | all eleven bench runs pass on that netlist |
-| equiv | equivalent to the RTL with `scan_en` at 0 (`scan_out` not compared) |
-| rtl | the netlist matches the RTL with `scan_en` at 0; 26 of 30,456 compare points rest on 20,000 random cycles, not a proof |
-| size, structure, crossings | pass |
+| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught and 18 of 20 in control logic |
+| gatesim | pass: every bench run on the synthesized and the routed netlist |
+| size, equiv, structure, crossings | pass (equiv with `scan_en` at 0, `scan_out` not compared) |
+| rtl | pass; 26 of 30,456 compare points rest on 20,000 random cycles, not a proof |
 | placement, macros, grid | pass |
+| routing | no opens and no net outside the die or above M7; 3,124 rule violations by the check's count, 240 of them shorts, most of the rest end-of-line keep-out on M2 and spacing on M3 |
+| antenna | not applicable: the kit has no antenna rules |
+| drc | 191 markers in six M4 to V6 rules on 55 of the 273 windows, on layers where the router left violations (not matched place by place) |
+| lvs | 120 shorts, among them VDD to VSS; no opens |
+| power | pass |
+| ir | pass: 0.82% (5.8 mV) static drop at the workload's 64.9 mW, SRAMs included |
+| corners, parasitics, sdc, constrained, exceptions | pass |
+| clocks | pass (run rdoq.clocks, after the stale row was removed): skew 57 ps at SS, clock-pin slew 59 ps |
+| slack | setup -101.1 ps in func at SS (shift met); hold -10.1 ps at FF on 3 SRAM write data pins, both modes |
+| electrical | 12 pins over the 320 ps slew limit at SS, worst 366 ps, in both modes |
+| goals | pass: 0.913 trial coefficients a cycle a lane, against 0.745 |
+| record | not compared: this run wrote runs/signoff.csv (23 figures) with `--record` |
 
-The layout, timing, power and deck checks wait for the routed database and
-stand in signoff/pending.
+Timing is flat: the macro is one level, so sign-off's timing of it is flat
+timing. The misses stand in signoff/pending with their figures.
 
 ## What is closed and what is open
 
@@ -85,56 +97,67 @@ Closed:
   clock gate clones (C1 to C4).
 - The bit-exact reference model (model/) and its self-checks.
 - The full RTL (rtl/) at one lane, frozen at commit 0399715.
-- The self-checking testbench (tb/): all eleven runs pass on the RTL, and the
-  four-state check in Icarus (`make xcheck`) passes.
-- Sign-off's function checks on the frozen RTL: design, bench, coverage
-  (99.5% of lines, 98.5% of branches) and mutants (90% caught, 85% in
-  control logic), at three threads in 7 minutes. CI runs all of them, with
-  lock.
-- Synthesis, floorplan, power grid, scan-flop swap, gate clones, scan
-  stitching and placement as the project's own stages (flow/). Eight chains
-  of 1,237 and 1,238 flops. The early sign-off, the placed-database check
-  and the floorplan and scan check, which traces every chain, pass on
-  place-7.
-- The clock tree stage: a root buffer at the clock pin, gates cloned to the
-  leaves, SRAM clock pins on buffers of their own aimed 30 ps ahead of the
-  registers (runs/clock_tree.rst, runs/full_pass.rst).
-- Global routing with adjustments by layer, without overflow (route-3).
-- The project's own checks, each seen to fail on a bad input: insertion
-  delay and skew (`make check-clock`), SLVT share (`make check-cells`), scan
-  shift simulation (`make scan-shift`, passing on the netlist of cts-8 with
-  its tree and hold buffers: eight chains, 9,902 flops, 370 s in Icarus), idle power (`make idle-power`, now on
-  a netlist with the clock tree), and the floorplan and scan check.
+- The self-checking testbench (tb/): all twelve runs pass on the RTL and on
+  route-4's netlist, and the four-state check in Icarus (`make xcheck`)
+  passes. The twelfth run holds `trial_out_ready` low for 30 cycles at a
+  time, so that a trial finishes behind a half-sent result.
+- Sign-off's function checks on the frozen RTL: design, bench, coverage and
+  mutants. CI runs them, with lock.
+- The flow from synthesis to GDS as the project's own stages (flow/):
+  floorplan, power grid, scan-flop swap, gate clones, eight scan chains of
+  1,237 and 1,238 flops stitched by placement, the clock tree with SRAM pins
+  aimed 30 ps ahead of the registers, global routing without overflow,
+  detailed routing bounded at three passes, fill, SPEF and GDS.
+- A whole sign-off run on the routed GDS in func and shift at SS, TT and FF
+  (signoff-1). Lock, function, logic, placement, macros, grid, power,
+  corners, parasitics, clocks, sdc, constrained and exceptions pass.
+- The project's own checks on route-4, each seen to fail on a bad input:
+  insertion delay and skew at SS and FF (`make check-clock`), SLVT share
+  (`make check-cells`), the scan shift simulation on the routed netlist
+  (`make scan-shift`: eight chains, 9,902 flops, 475 s in Icarus), and the
+  floorplan and scan check. `make signoff` runs the flow, the command and
+  all of these. It has not been run end to end from a clean checkout, since
+  the flow alone takes about six hours at 12 threads; this pass ran the same
+  make targets stage by stage in one build folder.
 
 Open:
 
-- Detailed routing, and with it the timing ECO, GDS and the whole sign-off
-  run in both modes. Two passes of detailed routing take two and a half
-  hours at 12 threads, and the router ends only when clean. The next run
-  bounds the passes or lowers the cell density (62.2% after hold repair).
-- Idle power: 25.3% on the netlist of cts-8 (design review C1). The 507
-  gates and clones hang from 154 leaf buffers, so 2.9 mW of the 4.5 mW idle
-  is in the tree above them. Gates left whole where their enables allow
-  (cts-x4) brought it to 22.8% but spread the registers over 100 ps. The fix
-  is a tree of our own: whole gates at the root on a short trunk, with their
-  branches balanced against the free ones.
-- Clock spread on global routes: the worst setup paths all run from
-  registers clocked at 303 to 328 ps into ones clocked at 249 to 274 ps
-  (route-3), so setup misses by 65 ps before the ECO.
+- Routing: 3,727 router violations after three passes (two thirds on M2 and
+  M3), which give the drc markers and the 120 lvs shorts. A pass takes an
+  hour or more at 62% cell density. The next route needs either more
+  passes, which do not fit a session with the rest of the flow, or less
+  demand on M2 and M3 from a lower cell density.
+- Setup misses by 101.1 ps at SS in func (162 endpoints). The worst path
+  runs from the CDF store's pending flag through the register file's read
+  select into the adaptation operands, as on global routes, where setup
+  read -65.3 ps. The timing ECO stage exists (setup at
+  SS, then hold at SS and FF, each with a bounded reroute), but it has not
+  yet run on a routed database. A trial setup repair at SS alone on
+  route-3's global routes reached -25.8 ps.
+- Hold misses by 10.1 ps at FF on three SRAM write data pins, and 12 pins
+  exceed the 320 ps slew limit. Both are left for the ECO.
+- Idle power: 25.9% of full load on route-4's netlist with its SPEF, of which
+  3.71 mW of the 5.17 mW idle is the clock tree's. The 507 gates and clones hang from 154 leaf
+  buffers, so most of the idle figure is the tree above them (design review
+  C1). Gates left whole where their enables allow (trial cts-x4) gave 22.8%
+  but spread the registers over 100 ps. The fix is a tree of our own: whole
+  gates at the root on a short trunk, with their branches balanced against
+  the free ones.
 - Clone groups can span up to 145 um (design review C2), and the scan shift
   simulation has no cell delays (C4).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
-- Surviving mutants with no better test yet: bit 16 of the quantizer's
-  partial sum (equivalent, since only bits 18 and up reach the rounded level,
-  but the proof did not finish), the misc SRAM's chip enable held high
-  (extra reads that no register takes), a coefficient magnitude bit in the
-  trial buffer (stored as the requirements ask, but never read back), and
-  three in control logic: a stall term of the back pipeline, the
-  result-buffer release, and a clock-gate enable.
+- Surviving mutants in the sign-off's draw. Two are equivalent: the reset of
+  the context unit's held index (written before it is ever read) and bit 16
+  of the quantizer's partial sum (only bits 19 and up reach the rounded
+  level). Three change no port: the misc SRAM's chip enable held high, the
+  back pipeline's clock gate enable held open, and a stall term that adds a
+  few cycles of latency under back-pressure. The sign-off does not allow a
+  bench to look inside the design, so these have no better test, and only a
+  power figure could show the first two.
 - The resizer stops with a vector index out of range in a second setup pass
   after the clock tree (runs/clock_tree.rst), so that pass is left out.
-- CI took 39 minutes in its last landing, against the 20 minutes aimed at,
+- CI took 42 minutes in its last landing, against the 20 minutes aimed at,
   most of it in synthesis and placement.
 
 ## Building and testing
@@ -152,7 +175,7 @@ Test command (what CI runs): `make ci`
 | `make xcheck` | the four-state reset check in Icarus |
 | `make synth` | ORFS synthesis, cells by unit in build/synth/stat.txt |
 | `make floorplan`, `make place` | the floorplan, and placement with gate clones and scan chains |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (setup at SS, then hold at SS and FF), fill with final views and SPEF, and the GDS (`ECO=0` finishes the routed database without the ECO) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (setup at SS, then hold at SS and FF), fill with final views and SPEF, and the GDS. The routed database is finished as it is unless `ECO=1` is given, which puts the ECO in between |
 | `make check-floorplan`, `make check-place` | the floorplan, scan-chain and placed-database checks |
 | `make check-clock`, `make check-cells` | insertion delay and skew at SS and FF, and the SLVT share, on the final database |
 | `make scan-shift`, `make idle-power` | the scan shift simulation and the idle-against-load power check on the final netlist |
