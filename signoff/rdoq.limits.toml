@@ -57,3 +57,8 @@ load_ff = 5
 figure = "trial_coef_per_cycle_per_lane"    # 1.49 G trial coefficients a second at two lanes and 1.0 GHz
 value = "bench_trial_coef_per_cycle / bench_lanes"
 min = 0.745
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                     # 207.36 x 129.6 um: 54% starting utilization of the frozen netlist, whole 10.8 um strap pitches, 1.6 wide to 1 tall
+max = 26874
