@@ -56,17 +56,29 @@ module rdoq_cdf_store (
   logic       reload_done;
   logic       set_match;
 
+  // pending_any is a registered copy of pending != 0, set from the count's next
+  // value. It drives the register file's adaptation read select and the
+  // ready terms directly from a flop: decoded from the count, the select
+  // crossed the store, the register file and the adaptation unit in one cycle
+  // (the worst setup path at SS in the first whole sign-off). The CHECKS block
+  // asserts that the copy always equals the count's test.
+  logic       pending_any;
+
   assign set_match = set_valid && hold_size == set_size && hold_plane == set_plane;
-  assign cdf_ok = set_match && pending == 4'd0;
-  assign adapt_select = pending != 4'd0;
+  assign cdf_ok = set_match && !pending_any;
+  assign adapt_select = pending_any;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       pending <= 4'd0;
-    else if (commit_pass && !commit_retire)
+      pending_any <= 1'b0;
+    end else if (commit_pass && !commit_retire) begin
       pending <= pending + 4'd1;
-    else if (commit_retire && !commit_pass)
+      pending_any <= 1'b1;
+    end else if (commit_retire && !commit_pass) begin
       pending <= pending - 4'd1;
+      pending_any <= pending != 4'd1;
+    end
   end
 
   // DUMP STATE
@@ -85,9 +97,9 @@ module rdoq_cdf_store (
   logic [63:0] fifo_tail;
   logic [1:0]  fifo_count;
 
-  assign load_ready = pending == 4'd0 && !reload_active && dump_issue_left == 11'd0;
-  assign dump_ready = pending == 4'd0 && !reload_active && dump_deliver_left == 11'd0;
-  assign cdf_idle = pending == 4'd0 && !reload_active && dump_deliver_left == 11'd0;
+  assign load_ready = !pending_any && !reload_active && dump_issue_left == 11'd0;
+  assign dump_ready = !pending_any && !reload_active && dump_deliver_left == 11'd0;
+  assign cdf_idle = !pending_any && !reload_active && dump_deliver_left == 11'd0;
 
   // RELOAD SEQUENCE
   // Reads go out on every SRAM at once from cycle count 0. The return index
@@ -99,7 +111,7 @@ module rdoq_cdf_store (
   logic [1:0] set_size_min;
   logic [3:0] set_code;
 
-  assign reload_start = hold_need && !set_match && pending == 4'd0 && !reload_active
+  assign reload_start = hold_need && !set_match && !pending_any && !reload_active
                         && dump_deliver_left == 11'd0;
   assign set_size_min = set_size[2] ? 2'd3 : set_size[1:0];
   assign set_code = {set_size, 1'b0} + {3'd0, set_plane};
@@ -349,6 +361,7 @@ module rdoq_cdf_store (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!reload_active || reload_cycle < 6'(RELOAD_LIMIT));
+      assert (pending_any == (pending != 4'd0));
       assert (!commit_retire || pending != 4'd0 || commit_pass);
       assert (!(commit_pass && pending == 4'd15));
       assert (!write_valid || (pending != 4'd0 && !reload_active && dump_deliver_left == 11'd0));
