@@ -16,6 +16,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, clocked well
@@ -55,6 +56,48 @@ detailed_placement
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -dont_use_dummy_load -repair_clock_nets
+
+# TREE ARRIVALS
+# Route-4's worst setup paths launched from ungated registers at 293 to 328 ps
+# and captured at gated ones at 249 to 274 ps, while the two sets had the same
+# mean arrival (291.5 and 295.4 ps at this point). The log gives the spread of
+# each set, to judge the tree by.
+proc tree_registers {net gated} {
+  global register_gating
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      tree_registers [[$inst findITerm GCLK] getNet] 1
+    } elseif {[string match BUF* $master]} {
+      tree_registers [[$inst findITerm Y] getNet] $gated
+    } elseif {[[$inst getMaster] isSequential]} {
+      dict set register_gating [string map {\\ {}} [$inst getName]] $gated
+    }
+  }
+}
+
+set register_gating [dict create]
+tree_registers $root_net 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {0 {} 1 {}}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  set name [string map {\\ {}} [file dirname [get_full_name $pin]]]
+  if {[dict exists $register_gating $name]} {
+    dict lappend arrivals [dict get $register_gating $name] [get_property $pin arrival_max_rise]
+  }
+}
+foreach {gated label} {0 ungated 1 gated} {
+  set values [lsort -real [dict get $arrivals $gated]]
+  if {[llength $values] > 0} {
+    puts [format "CTS %s registers: %d, arrival %.1f to %.1f ps, mean %.1f ps" $label [llength $values] \
+      [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
 
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a buffer halfway between its clock pin and the driver of the

@@ -15,6 +15,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the mean clock arrival, which exists only now.
@@ -29,7 +30,7 @@ estimate_parasitics -placement
 # A second setup pass with a margin and smaller steps, as at placement, stopped
 # the resizer three times here (SizeUpMove, vector index out of range), so the
 # setup left after one pass goes to the ECO stage on the routed database.
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

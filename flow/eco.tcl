@@ -40,6 +40,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
 # EXTRACTED TIMING
 # The kit's rules have one RC corner, which every timing corner reads.

@@ -89,7 +89,7 @@ set column_x [expr {$die_width - $core_margin - $sram_width}]
 
 # Columns step by whole M5 stripe pitches, so every SRAM edge sits at the same place in the stripe
 # pattern, clear of the stripes. pdngen drops the M4 to M5 vias of a stripe along an SRAM edge.
-set column_step [expr {2.16 * ceil(($sram_width + $channel_width) / 2.16)}]
+set column_step [expr {4.32 * ceil(($sram_width + $channel_width) / 4.32)}]
 set sram_layout {}
 set column_edges {}
 foreach column [list \

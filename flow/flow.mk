@@ -120,3 +120,13 @@ $(FINAL_GDS): $(FINAL_ODB)
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/6_gds.log
 	klayout -zz -rd def_file=$(PNR_DIR)/6_final.def -rd image_file=$(PNR_DIR)/reports/6_final.png \
 	    -r flow/layout_image.py
+
+# VIOLATION MAP
+# The detailed router's report of a chosen pass (DRC_REPORT, the last by
+# default) drawn over the placed cells, with a count by what each touches.
+DRC_REPORT ?= $(PNR_DIR)/reports/5_route_drc.rpt
+.PHONY: drc-map
+drc-map:
+	klayout -zz -rd def_file=$(PNR_DIR)/3_place.def -rd report=$(DRC_REPORT) \
+	    -rd image_file=$(PNR_DIR)/reports/5_route_drc.png -r scripts/drc_map.py \
+	    | grep -v "^Warning" | tee $(PNR_DIR)/reports/5_route_drc_map.txt

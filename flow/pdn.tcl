@@ -12,7 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.04
+# M5 stripes every 4.32 um. At 2.16 um their M2 to M5 via stacks on every rail
+# caused a third of the violations left after detailed routing (M3 spacing to
+# the stack's landing pads), while IR drop read 0.82% of the 3% allowed.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.04
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.16 -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.43 -starts_with POWER \
@@ -32,7 +35,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
 # The core M5 stripes cross each SRAM and pick up its M4 rails. Their offset keeps them 0.3 um or
-# more from the SRAM edges, which the floorplan sets on the same 2.16 um pattern.
+# more from the SRAM edges, which the floorplan steps by whole 4.32 um stripe pitches.
 define_pdn_grid -name sram -macro -voltage_domains CORE \
   -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}

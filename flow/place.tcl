@@ -24,6 +24,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Scan flops stay usable, so the resizer can size them after the swap.
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
 
+# PADDING
+# Scan flops and clock gates carry the most M1 pins. One free site on each side
+# leaves their pins M2 access points that abutting cells would otherwise take.
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+
 # SCAN SWAP
 source $flow_dir/scan_swap.tcl
 

@@ -17,6 +17,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
@@ -27,7 +28,7 @@ global_route -congestion_report_file $pnr_dir/reports/5_route_congestion.rpt -ve
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

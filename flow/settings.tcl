@@ -11,6 +11,8 @@ set tap_cell TAPCELL_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.62
+set padded_masters {SDFH* ICG*}
+set padding_sites 1
 set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
@@ -22,16 +24,26 @@ set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_buffer_delay 45         ;# ps at SS, BUFx8 into an SRAM clock pin (25 fF)
 set clock_wire_delay 0.00166     ;# ps per um2, Elmore delay of an M5 wire (19.3 ohm/um, 0.172 fF/um)
 set sram_source_distance 100     ;# um, from a tree net driver to an SRAM clock pin
-set sram_clock_advance 30        ;# ps at SS, SRAM clock pins ahead of the mean register arrival
+# SRAM clock pins lead the mean register arrival. Aimed 30 ps ahead at SS, route-4's SRAM clock
+# pins came 22 ps after the registers that feed them at FF, and 830 of its 1,760 hold buffers
+# sat on SRAM inputs, while setup into the SRAMs had 498 to 652 ps of slack at SS and out of
+# them 652 to 700.
+set sram_clock_advance 100       ;# ps at SS
 set gate_group_size 20           ;# registers on one clock gate clone
 set hold_margin 10               ;# ps, at SS and FF after the tree
+# Six nets from x1 drivers over 71 to 122 um of wire met the 320 ps slew limit on the flow's
+# estimates and missed it on route-4's extraction, by up to 46 ps.
+set slew_margin 20               ;# percent of the slew limit, after the tree and on global routes
 
 # ROUTING
 # Global-route capacity held back on each layer. M2 and M3 carry the pin
 # access and most vias: route-1, at 0.25 on every layer, left 33,955
 # detailed-route violations, two thirds on M2 and M3, with M4 to M7 a third
 # used or less.
-set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# Route-4's global routes used M2 at 54%, M3 at 48%, M4 at 41% and M5 to M7 at 24% or less, and
+# its detailed route left 40% of its violations on M2 and 16% on M4 (M3's are mostly at supply via
+# stacks), so M2 and M4 are held back further and long routes go up.
+set route_adjustments {M2 0.55 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set droute_end_iter 64
 
 # ECO
