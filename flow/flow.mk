@@ -1,5 +1,8 @@
 .PHONY: floorplan place check-floorplan
 
+# Stage logs go through stdout, which OpenROAD flushes line by line. Its -log
+# file is written in 8 KB blocks, which hid a detailed route's progress for hours.
+
 # FLOORPLAN
 STAGE_INPUTS_floorplan := $(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl flow/pdn.tcl flow/settings.tcl \
     flow/read_liberty.tcl
@@ -10,7 +13,7 @@ $(STAMPS)/floorplan.sum: | $(SYNTH_NETLIST)
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sum
 	mkdir -p $(PNR_DIR)/reports
 	NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) flow/floorplan.tcl > $(PNR_DIR)/2_floorplan.log 2>&1
 
 # PLACEMENT
 STAGE_INPUTS_place := $(FLOORPLAN_ODB) $(SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
@@ -22,7 +25,7 @@ place: $(PLACE_ODB)
 $(STAMPS)/place.sum: | $(FLOORPLAN_ODB)
 $(PLACE_ODB): $(STAMPS)/place.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/3_place.log flow/place.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) flow/place.tcl > $(PNR_DIR)/3_place.log 2>&1
 	klayout -zz -rd def_file=$(PNR_DIR)/3_place.def -rd image_file=$(PNR_DIR)/reports/3_place.png \
 	    -r flow/layout_image.py
 
@@ -42,9 +45,9 @@ cts: $(CTS_ODB)
 $(STAMPS)/cts.sum: | $(PLACE_ODB)
 $(CTS_ODB): $(STAMPS)/cts.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/4_1_tree.log flow/cts.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) flow/cts.tcl > $(PNR_DIR)/4_1_tree.log 2>&1
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/4_cts.log flow/cts_repair.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) flow/cts_repair.tcl > $(PNR_DIR)/4_cts.log 2>&1
 
 # ROUTING
 # Global routing with its repairs, then detailed routing in a session of its
@@ -61,12 +64,12 @@ route: $(ROUTE_ODB)
 $(STAMPS)/grt.sum: | $(CTS_ODB)
 $(GRT_ODB): $(STAMPS)/grt.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_1_grt.log flow/route_global.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) flow/route_global.tcl > $(PNR_DIR)/5_1_grt.log 2>&1
 
 $(STAMPS)/route.sum: | $(GRT_ODB)
 $(ROUTE_ODB): $(STAMPS)/route.sum
 	PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_route.log flow/route_detail.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) flow/route_detail.tcl > $(PNR_DIR)/5_route.log 2>&1
 
 # TIMING ECO ON THE ROUTED DATABASE
 ECO_ODB := $(PNR_DIR)/5_eco.odb
@@ -78,9 +81,9 @@ eco: $(ECO_ODB)
 $(STAMPS)/eco.sum: | $(ROUTE_ODB)
 $(ECO_ODB): $(STAMPS)/eco.sum
 	ECO_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_eco_setup.log flow/eco.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_setup.log 2>&1
 	ECO_STEP=hold SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/5_eco_hold.log flow/eco.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_hold.log 2>&1
 
 # FILL, FINAL VIEWS AND EXTRACTION
 # ECO=0, the default, finishes the routed database as it is: as in the recorded
@@ -96,7 +99,7 @@ finish: $(FINAL_ODB)
 $(STAMPS)/finish.sum: | $(ROUTED_ODB)
 $(FINAL_ODB): $(STAMPS)/finish.sum
 	ROUTED_DB=$(ROUTED_ODB) SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) -log $(PNR_DIR)/6_final.log flow/finish.tcl > /dev/null
+	    openroad -exit -threads $(NUM_CORES) flow/finish.tcl > $(PNR_DIR)/6_final.log 2>&1
 
 # GDS
 # The technology file names the LEFs relative to the DEF's folder, so it is
