@@ -201,6 +201,11 @@ run place-6 with a tree built but not repaired.
        gates at the root, a short ungated trunk to them, and their branches
        balanced against the free ones. On the routed netlist of route-4 with
        its SPEF it reads 25.9%, with 3.7 of the 5.2 mW idle in the tree.
+       Trial cts-x5 built that structure (134 gates on an own trunk of 34
+       buffers, padding below the gates): 20.2% without parasitics, with
+       1.6 mW in the tree, because the load fell with the idle power. The
+       649 ungated flops take 0.86 mW of the 2.8 mW idle on their own, so
+       the fix also needs them gated in the RTL.
      - ``make idle-power``
    * - C2
      - The clone groups are cut by count along the longer axis, so a group can

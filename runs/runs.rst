@@ -365,3 +365,80 @@ say what each run decided.
      - 78,955
      - 11,212
      - full_pass.rst
+   * - synth-8
+     - b719021, registered read select
+     - synthesis
+     - +8.7
+     - 0.0
+     - -12.4
+     -
+     -
+     - 71,782
+     - 9,216
+     - closure.rst
+   * - place-8
+     - b719021, flow 598bd69, 11 threads
+     - placement, M5 stripes at 4.32 um, padded flops and gates
+     - +8.8
+     - 0.0
+     -
+     - 0
+     -
+     - 75,771
+     - 10,658
+     - closure.rst
+   * - cts-9
+     - b719021, place-8 database, SRAM pins 100 ps ahead
+     - clock tree and repair
+     - 0.0
+     -
+     - +10.0
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - cts-x5
+     - b719021, copy of place-8, trial scripts in runs/trials/cts_x5
+     - own trunk with 134 whole gates, padding below the gates
+     - -20.1
+     - -0.08
+     - +9.5
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - route-5 global
+     - b719021, cts-9 database, 11 threads
+     - global routing, electrical and hold repair (964 hold buffers in all)
+     - -43.6
+     - -6.77
+     - +9.6
+     - 0
+     -
+     -
+     - 11,297
+     - closure.rst
+   * - grt-setup
+     - b719021, copy of route-5's global routes, 3 threads
+     - trial setup repair at SS alone on global routes
+     - -23.0
+     - -0.87
+     - +22.1 at SS
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - route-5
+     - b719021, route-5's global routes, passes bounded at three, 12 threads
+     - detailed route
+     -
+     -
+     -
+     -
+     - 22,380 after the first pass, 3,357 after the second
+     -
+     -
+     - closure.rst

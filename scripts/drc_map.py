@@ -88,6 +88,23 @@ view.max_hier()
 view.zoom_fit()
 view.save_image(image_file, 1800, 1150)
 
+# MASTERS UNDER M1 AND M2 VIOLATIONS
+# Each M1 or M2 violation is charged to the cells whose outline holds its
+# centre, and each master's count is divided by its number of instances.
+instances = collections.Counter()
+for instance in top.each_inst():
+    if not instance.cell.name.startswith("VIA"):
+        instances[instance.cell.name] += 1
+charged = collections.Counter()
+for violation in violations:
+    if violation["layer"] not in ("M1", "M2"):
+        continue
+    x = int(violation["x"] / layout.dbu)
+    y = int(violation["y"] / layout.dbu)
+    for instance in top.each_overlapping_inst(pya.Box(x, y, x + 1, y + 1)):
+        if instance.cell.name in instances:
+            charged[instance.cell.name] += 1
+
 # TABLES
 print("violations %d" % len(violations))
 for group in colours:
@@ -97,3 +114,9 @@ print("by 20 um window, north row first")
 columns = max(column for column, row in regions) + 1
 for row in range(max(row for column, row in regions), -1, -1):
     print(" ".join("%4d" % regions[column, row] for column in range(columns)))
+print("M1 and M2 violations charged to cells: %d" % sum(charged.values()))
+print("by master, with at least 20 instances")
+print("%-28s %8s %10s %10s" % ("master", "cells", "violations", "per cell"))
+rates = [(charged[name] / count, name) for name, count in instances.items() if count >= 20 and charged[name]]
+for rate, name in sorted(rates, reverse=True)[:25]:
+    print("%-28s %8d %10d %10.3f" % (name, instances[name], charged[name], rate))

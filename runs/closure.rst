@@ -1,0 +1,366 @@
+Closure pass
+============
+
+This pass starts from the misses of signoff-1 (route-4) and fixes them by
+class at their cause. Its RTL differs from the frozen commit 0399715 in the
+CDF store alone (commit b719021), and the outline stays 207.36 x 129.6 um.
+
+Where route-4's violations are
+------------------------------
+
+``make drc-map`` draws the router's report of a pass over the placed cells.
+After route-4's second pass (4,982 violations) a third of them touch the
+supply, and nearly all of those are M3 spacing and end-of-line faults beside
+the M2 to M5 via stacks of the 2.16 um M5 stripes, where they line up in
+columns. The rest lie mostly in the dense logic north-west of the SRAMs
+(the lane and register file), on M2 and M4 beside cell pins. Only two touch
+an SRAM pin, and the channels between the SRAM columns are clean.
+
+.. image:: ../doc/images/route4_violations.png
+
+::
+
+    violations 4982
+    supply   1593  M2 34 M3 1184 M4 338 M5 17 M6 7 M7 2 V3 11
+    sram        2  M4 2
+    cell       89  M2 89
+    signal   3298  M1 88 M2 1820 M3 554 M4 613 M5 54 M6 5 V2 2 V3 107 V4 47 V5 7 V6 1
+
+Red marks touch VDD or VSS, blue a cell's own shapes, orange an SRAM and
+black only signal nets.
+
+Hold buffers, slew and parasitics of route-4
+--------------------------------------------
+
+We traced the 1,760 hold buffers of route-4 to the endpoint of the worst FF
+hold path through each chain, with the sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain ends at
+     - buffers
+     - endpoints
+     - cause
+   * - SRAM inputs (write data 706, address 96, enables 27)
+     - 829
+     - 354
+     - the SRAM clock pin came 9 to 46 ps after the launching flop at FF
+   * - functional D pins
+     - 568
+     - 287
+     - clock skew, capture 36 ps after launch on average; 127 launched by input ports
+   * - scan-in hops
+     - 325
+     - 250
+     - clock skew between branches, 31 ps on average
+   * - mixed and scan enable
+     - 38
+     -
+     -
+
+The func and shift modes give the same hold figures at FF, since the flops'
+SI hold check does not depend on scan_en, and at SS every one of these
+endpoints has 33.7 ps or more. FF is the corner that needs them. The SRAMs'
+one view asks for 50 ps of hold at every input at every corner, while the
+cells speed up at FF. The SRAM clock pins were aimed 30 ps ahead of the mean
+register arrival at SS, and came behind it at FF.
+
+The twelve pins over the 320 ps slew limit lie on six nets, each driven by an
+x1 cell over 71 to 122 um of wire. Five are trial-buffer wrapper nets into
+the 256x128 SRAMs' write data, and one is a clock gate enable in the register
+file. They met the limit on the flow's estimates.
+
+The 136 drivers that the SPEF leaves without parasitics are the unused read
+data outputs of the two 256x128 SRAMs (68 bits each). They have no load and
+no wire, so no timing figure depends on them. Every net with two or more
+pins has a routed wire and a D_NET.
+
+The worst setup paths launch from ungated registers at about 290 ps and
+capture at gated ones 30 to 60 ps earlier, although the two sets have the
+same mean arrival (291.5 and 295.4 ps after the tree). The loss is the 5%
+derate over about 250 ps of clock path that launch and capture do not
+share: the tree builder puts the ungated registers on a branch of their own
+from the root, so pessimism removal gives back only 5.9 ps.
+
+Changes for this pass
+---------------------
+
+- RTL (b719021): the register file's adaptation read select and the store's
+  ready terms come from a flop set from the pending count's next value, in
+  place of a zero test on the count. The bench asserts that the copy equals
+  the test, and fails when the copy is made wrong.
+- Supply grid: the M5 stripes step 4.32 um instead of 2.16 um, which halves
+  the M2 to M5 via stacks. OpenROAD's static analysis on the placed database,
+  with an inflated load of 281 mW at TT (all inputs toggling at 0.2) and
+  the top straps as sources, read a worst drop of 5.73% against 3.98% on
+  route-4's placement. At the real load of about 37 mW that scales to some
+  1.2% against signoff-1's 0.82%.
+- Placement: scan flops and clock gates keep one free site on each side in
+  every legalization (``set_placement_padding``). The global placement
+  density stays at 0.62, since the placer reports that as the least feasible
+  density of this netlist (61.3% of the free area, the channels between the
+  SRAM columns being held back).
+- SRAM clock pins are aimed 100 ps ahead of the mean register arrival at SS,
+  in place of 30 ps (see the skew result below).
+- ``repair_design`` keeps a 20% slew margin after the tree and on global
+  routes.
+- Global-route adjustments of 0.55 on M2 and 0.3 on M4 (0.5 and 0.2
+  before).
+
+Placement, tree and global routes (place-8, cts-9, route-5)
+-----------------------------------------------------------
+
+Synthesis of the new RTL (synth-8) gave 71,782 cells, 10,050 flops and
++8.7 ps with ideal clocks. Placement ended at +8.8 ps with 75,771 cells,
+59.7% utilization and 22.2% SLVT. The tree and its repair ended at 0.0 ps
+setup and +10.0 ps hold with 324 hold buffers, and global routing with its
+hold repair at SS and FF added 640 more: 964 hold buffers, against 1,760 in
+route-4. Setup on the global routes is -43.6 ps with 6.8 ns TNS, against
+-65.3 ps and 7.0 ns in route-3, and the worst paths are now the lane's and
+the end-of-block sequencer's cost arithmetic, not the read select::
+
+    grt_wns_ps -43.6
+    grt_tns_ns -6.770
+    grt_hold_wns_ps 9.6
+    utilization_pct 62.13
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route usage
+     - route-3
+     - route-5
+   * - M2
+     - 54.4%
+     - 57.2%
+   * - M3
+     - 48.3%
+     - 47.2%
+   * - M4
+     - 41.3%
+     - 45.9%
+   * - M5
+     - 17.3%
+     - 15.9%
+   * - M6
+     - 23.6%
+     - 28.5%
+   * - M7
+     - 2.3%
+     - 2.6%
+
+The 100 ps SRAM lead is a mistake that this pass measured rather than
+avoided. The SRAM pins count as sinks in the 80 ps skew target, and the
+registers alone spread over 55 ps at SS, so a lead of more than about 25 ps
+breaks the target. ``make check-clock`` with estimated parasitics on cts-9
+gives::
+
+    SS  FAIL  skew   105.7 ps, 214.2 to 319.8 ps, limit 80 ps
+    FF  PASS  skew    69.6 ps, 148.9 to 218.5 ps, limit 80 ps
+
+The two trial-buffer SRAMs at the east edge found no tree net within 100 um
+early enough, and came only 27 and 65 ps ahead. What the SRAM inputs need is
+a lead that holds at FF, where route-4's pins came behind the registers: the
+buffer and its long feed wire do not speed up at FF as the register tree
+does. The next tree aims the SRAM pins at the early edge of the register
+spread at both corners, within the skew target, and leaves the rest to hold
+repair.
+
+Gates near the root (trial cts-x5)
+----------------------------------
+
+Trial cts-x5 built the clock structure of design review C1 on a copy of
+place-8, with the scripts kept in runs/trials/cts_x5 (not part of the flow).
+``merge_clones.tcl`` puts the 414 clones back into their 93 gates, cuts a
+gate of more than 200 registers into regional clones of at most 200 and the
+nine gates with under 200 ps of ideal-clock enable slack into clones of 40,
+which gives 134 gates. ``cts_gates.tcl`` keeps the root buffer at the port,
+hangs the gates and four ungated roots on a trunk of its own (11 BUFx16f
+spines, 23 BUFx12f taps), lets the tree builder build only the nets below
+the gates and ungated roots, and then pads every short branch with BUFx4
+stages between the gate and its subtree, so that the padding stops in idle.
+A gate whose enable then misses is clocked from a later trunk net through a
+buffer of its own (38 gates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, placement parasitics
+     - cts-8, clones of 20
+     - cts-x4, 83 gates whole
+     - cts-x5, own trunk
+   * - gates and clones
+     - 507
+     - 156
+     - 134
+   * - tree buffers, above the gates
+     - 1,827, 306
+     - 1,430
+     - 1,617, 173
+   * - registers at SS
+     - 261 to 313 ps
+     - 300 to 400 ps
+     - 288.8 to 355.1 ps
+   * - idle against load, TT, no parasitics
+     - 25.3%
+     - 22.8%
+     - 20.2%
+   * - idle standard cells, load
+     - 4.507, 17.846 mW
+     -
+     - 2.835, 14.049 mW
+   * - idle in the tree
+     - 3.06 mW
+     - 2.11 mW
+     - 1.61 mW
+
+After the repair of the tree stage, setup was -20.1 ps, hold +9.5 ps (484
+hold buffers) and every enable met setup, the worst at +1.6 ps. The clock
+check failed at SS on insertion (355.1 ps) and on skew (129.6 ps, the same
+SRAM lead as above), and skew at FF read 80.1 ps.
+
+Idle power fell by 1.7 mW, but load fell by 3.8 mW with it, because the
+padding and the subtrees below the gates now stop whenever a gate is off in
+the workload too. The ratio is therefore still 20.2%::
+
+    idle_power: idle  tree             1617    1.0109    0.5227    0.0789    1.6126
+    idle_power: idle  gates             134    0.0710    0.0000    0.0067    0.0777
+    idle_power: idle  sequential       9903    0.8161    0.0000    0.0390    0.8551
+    idle_power: idle  combinational   69848    0.0000    0.0000    0.2894    0.2894
+    idle_power: FAIL, idle 2.835 mW against load 14.049 mW, ratio 20.2% (limit 15%)
+
+At 14.0 mW of load, 15% allows 2.1 mW in idle. The 649 ungated flops alone
+take 0.86 mW of clock pin power, and their 88 tree buffers most of the tree's
+idle share. A smaller trunk (BUFx4 taps, BUFx8 spines) reached 19.4% but put
+the registers at up to 418.6 ps. So the own trunk is needed but not enough:
+the rest must come from gating the ungated flops in the RTL (ingress 232,
+level output 130, report 76, CDF store 69, replay 60, trial buffer 45), for
+which the idle-power report is the reason.
+
+Setup repair on global routes (trial)
+-------------------------------------
+
+The flow repairs setup up to the tree and leaves the rest to the ECO. A
+trial on a copy of route-5's global-route database, with SS alone loaded
+(``repair_timing -setup -setup_margin 10 -skip_pin_swap`` inside an
+incremental global route, then detailed placement, 3 threads), took setup
+from -43.6 to -23.0 ps and TNS from 6.77 to 0.87 ns in 25 minutes, with
+hold at SS still +22.1 ps::
+
+    BEFORE wns -43.6 tns -6769.6 hold 25.1
+    AFTER wns -23.0 tns -872.7 hold 22.1 in 1501 s
+
+That matches route-3's trial (-65.3 to -25.8 ps). The global-route stage
+should therefore repair setup in a session of its own at SS before the hold
+repair at SS and FF.
+
+Detailed routing (route-5)
+--------------------------
+
+route-5 is the detailed route of this pass's global routes, bounded at three
+passes as route-4 was, at 12 threads. The first pass took 65 minutes and
+left 22,380 violations, against 27,103 in route-4::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      1      0      2      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0    295      0    292      0     38      0      8      0
+    EOL                  0      0    900      0    162      0    183      0     24      0      2      0      0
+    Metal Spacing      116      0    441      0   1548      0    701      0    225      0     39      0      5
+    Recheck             16      0   3801      0   2388      0    861      0    133      0     31      0      5
+    Short                0      1   1237     49    275     16    515     31    201      5     93      5      3
+    eolKeepOut           0      0   6090      0    611      0    896      0    129      0      6      0      0
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the first pass
+     - route-4
+     - route-5
+   * - all
+     - 27,103
+     - 22,380
+   * - M3 spacing (most at supply via stacks in route-4)
+     - 2,902
+     - 1,548
+   * - M4 shorts, spacing and end-of-line keep-out
+     - 3,505
+     - 2,112
+   * - M2, all rules
+     - 13,558
+     - 12,469
+
+The thinner grid halved the M3 spacing faults, and the M4 adjustment took
+40% off M4. M2, where the cells' M1 pins are reached, hardly moved: the
+padding of scan flops and gates did not free enough access points, and M2
+now holds 56% of the count. That is the next cause to work on, since the
+count after the first pass is still far above the 5,000 at which an
+unbounded route is worth starting. Wire length after the first pass is
+about the same (528,768 um, against 528,142 um in route-4).
+
+Which cells the M2 faults sit on
+--------------------------------
+
+``make drc-map`` now also charges every M1 and M2 violation to the cells
+whose outline holds it, and divides by each master's count. On route-4's
+report after the second pass (2,033 M1 and M2 violations charged), a few
+complex AND-OR masters stand out far above the rest, which run at 0.1 or
+less a cell::
+
+    master                          cells violations   per cell
+    AO33x2_ASAP7_75t_SL                40         30      0.750
+    AO221x1_ASAP7_75t_L               127         86      0.677
+    AO221x1_ASAP7_75t_R               113         70      0.619
+    OA33x2_ASAP7_75t_R                 26         16      0.615
+    AO221x1_ASAP7_75t_SL              506        268      0.530
+    OA33x2_ASAP7_75t_SL                51         14      0.275
+    AO32x1_ASAP7_75t_SL               348         72      0.207
+    AO32x1_ASAP7_75t_R                386         68      0.176
+
+AO221x1 alone, 746 cells or 1% of the design, carries 424 of them (21%),
+and with AO33x2, OA33x2 and AO32x1 the share is about a third. Their pins
+leave few M2 access points that a neighbour's wire does not block. The next
+synthesis should keep these masters out (with the other dont-use cells, in
+synthesis and in every resizer step), and be judged by the same count
+after the first pass.
+
+The second pass left 3,357 violations, against 4,982 in route-4 after its
+second pass. The supply's share fell by half and the signal faults by a
+quarter. The same masters lead the M1 and M2 count. This map draws over
+place-8's cells, before the tree and the hold buffers (route-4's drew over
+its final database), so the charge to masters leaves out the tree and
+repair buffers:
+
+.. image:: ../doc/images/route5_violations.png
+
+::
+
+    violations 3357
+    supply    807  M2 29 M3 575 M4 182 M5 9 V3 12
+    sram        2  M4 2
+    cell       43  M2 43
+    signal   2505  M1 48 M2 1452 M3 450 M4 353 M5 47 M6 2 V2 2 V3 97 V4 47 V5 5 V6 2
+
+    master                          cells violations   per cell
+    AO221x2_ASAP7_75t_SL               20         13      0.650
+    AO33x2_ASAP7_75t_SL                40         21      0.525
+    OA33x2_ASAP7_75t_SL                44         23      0.523
+    AO221x1_ASAP7_75t_L               104         52      0.500
+    AO221x1_ASAP7_75t_SL              474        234      0.494
+    AO221x1_ASAP7_75t_R               119         56      0.471
+
+.. list-table::
+   :header-rows: 1
+
+   * - violations after pass
+     - route-4
+     - route-5
+   * - first
+     - 27,103
+     - 22,380
+   * - second
+     - 4,982
+     - 3,357
+   * - of them at the supply
+     - 1,593
+     - 807

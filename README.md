@@ -19,10 +19,24 @@ for this pass), all at 12 threads on the RTL of commit 0399715: synthesis
 synth-7, placement place-7, clock tree cts-8, global routing route-3 and
 detailed routing route-4, made by the flow of commit f475eb3, and the whole
 sign-off run signoff-1 on route-4's GDS with the bench of commit f0e19b2.
+The closure pass that followed (runs/closure.rst) changed the RTL in one
+place (commit b719021) and the flow (commit 598bd69), and took the design
+again through synthesis (synth-8), placement (place-8), the tree (cts-9)
+and global routing (route-5) at 11 threads, and into its bounded detailed
+route at 12 threads, whose first two passes left 22,380 and 3,357
+violations (route-4: 27,103 and 4,982). Route-5 has not reached sign-off;
+the figures in the tables below are still signoff-1's unless a row says
+otherwise.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0399715. The die is 207.36 x 129.6 um, 26,874
+The RTL was frozen at commit 0399715. Commit b719021 changed it once since,
+for the worst setup path of signoff-1: the register file's adaptation read
+select now comes from a registered copy of the CDF store's pending test.
+No cycle moved at the ports, and an assertion holds the copy equal to the
+test. Sign-off's lock, design, bench, coverage and mutants checks pass on
+it (run r5.function, the same five surviving mutants). Its rtl, equiv and
+gatesim checks need a finished database and have not run on it yet. The die is 207.36 x 129.6 um, 26,874
 um2, which is what the 54% starting utilization gives for this netlist on
 whole 10.8 um strap pitches (53.7% at the floorplan). From here an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -106,7 +120,7 @@ Closed:
 - The flow from synthesis to GDS as the project's own stages (flow/):
   floorplan, power grid, scan-flop swap, gate clones, eight scan chains of
   1,237 and 1,238 flops stitched by placement, the clock tree with SRAM pins
-  aimed 30 ps ahead of the registers, global routing without overflow,
+  aimed ahead of the registers, global routing without overflow,
   detailed routing bounded at three passes, fill, SPEF and GDS.
 - A whole sign-off run on the routed GDS in func and shift at SS, TT and FF
   (signoff-1). Lock, function, logic, placement, macros, grid, power,
@@ -122,27 +136,37 @@ Closed:
 
 Open:
 
-- Routing: 3,727 router violations after three passes (two thirds on M2 and
-  M3), which give the drc markers and the 120 lvs shorts. A pass takes an
-  hour or more at 62% cell density. The next route needs either more
-  passes, which do not fit a session with the rest of the flow, or less
-  demand on M2 and M3 from a lower cell density.
-- Setup misses by 101.1 ps at SS in func (162 endpoints). The worst path
-  runs from the CDF store's pending flag through the register file's read
-  select into the adaptation operands, as on global routes, where setup
-  read -65.3 ps. The timing ECO stage exists (setup at
-  SS, then hold at SS and FF, each with a bounded reroute), but it has not
-  yet run on a routed database. A trial setup repair at SS alone on
-  route-3's global routes reached -25.8 ps.
-- Hold misses by 10.1 ps at FF on three SRAM write data pins, and 12 pins
-  exceed the 320 ps slew limit. Both are left for the ECO.
-- Idle power: 25.9% of full load on route-4's netlist with its SPEF, of which
-  3.71 mW of the 5.17 mW idle is the clock tree's. The 507 gates and clones hang from 154 leaf
-  buffers, so most of the idle figure is the tree above them (design review
-  C1). Gates left whole where their enables allow (trial cts-x4) gave 22.8%
-  but spread the registers over 100 ps. The fix is a tree of our own: whole
-  gates at the root on a short trunk, with their branches balanced against
-  the free ones.
+- Routing: route-4 left 3,727 router violations after three passes, which
+  give signoff-1's drc markers and 120 lvs shorts. A third of them sat
+  beside the M2 to M5 via stacks of the 2.16 um M5 stripes
+  (doc/images/route4_violations.png, `make drc-map`). The closure pass
+  thinned the stripes to 4.32 um and padded the scan flops and gates.
+  route-5's first two passes left 22,380 and 3,357 violations, against
+  27,103 and 4,982. M2 now holds more than half, and a quarter of the M1
+  and M2 faults sit on AO221, AO33 and OA33 cells, 1% of the design
+  (doc/images/route5_violations.png). Those masters go on the dont-use list
+  next; an unbounded route is worth starting only under about 5,000 after
+  the first pass.
+- Setup: the read-select path of signoff-1 (-101.1 ps) is fixed in the RTL;
+  on route-5's global routes setup reads -43.6 ps (6.8 ns TNS), now in the
+  lane's and the end-of-block sequencer's cost arithmetic. The flow repairs
+  setup only up to the tree; a setup repair at SS alone on global routes
+  (trial grt-setup: -43.6 to -23.0 ps in 25 minutes) and the timing ECO on the routed database are the next steps.
+- Hold and slew: route-4's 1,760 hold buffers came from FF, 829 of them on
+  SRAM inputs whose clock came after the launching flops. Aiming the SRAM
+  pins 100 ps ahead cut route-5's hold buffers to 964, but breaks the 80 ps
+  skew target over every sink (105.7 ps at SS on cts-9, estimated): the SRAM
+  lead must stay within the skew target and hold at FF. The slew misses were
+  six x1-driven nets of 71 to 122 um; repair now keeps a 20% slew margin.
+  The 136 drivers without parasitics in signoff-1's SPEF are unused SRAM
+  read data outputs with no load.
+- Idle power: 25.9% of full load on route-4's netlist with its SPEF, 3.71 of
+  the 5.17 mW idle in the tree above the 507 gates and clones (design review
+  C1). Trial cts-x5 built the structure that C1 asks for (134 gates on an
+  own trunk, padding below the gates, scripts in runs/trials/cts_x5): 20.2%
+  without parasitics, because the load fell with the idle power. The 649
+  ungated flops take 0.86 mW of its 2.8 mW idle, so they must be gated in
+  the RTL as well.
 - Clone groups can span up to 145 um (design review C2), and the scan shift
   simulation has no cell delays (C4).
 - The register file has two lane read ports, where the requirements give
@@ -176,6 +200,7 @@ Test command (what CI runs): `make ci`
 | `make synth` | ORFS synthesis, cells by unit in build/synth/stat.txt |
 | `make floorplan`, `make place` | the floorplan, and placement with gate clones and scan chains |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (setup at SS, then hold at SS and FF), fill with final views and SPEF, and the GDS. The routed database is finished as it is unless `ECO=1` is given, which puts the ECO in between |
+| `make drc-map` | the detailed router's violations (DRC_REPORT, the last pass by default) drawn over the placement, with counts by what they touch |
 | `make check-floorplan`, `make check-place` | the floorplan, scan-chain and placed-database checks |
 | `make check-clock`, `make check-cells` | insertion delay and skew at SS and FF, and the SLVT share, on the final database |
 | `make scan-shift`, `make idle-power` | the scan shift simulation and the idle-against-load power check on the final netlist |
