@@ -24,11 +24,11 @@ set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_buffer_delay 45         ;# ps at SS, BUFx8 into an SRAM clock pin (25 fF)
 set clock_wire_delay 0.00166     ;# ps per um2, Elmore delay of an M5 wire (19.3 ohm/um, 0.172 fF/um)
 set sram_source_distance 100     ;# um, from a tree net driver to an SRAM clock pin
-# SRAM clock pins lead the mean register arrival. Aimed 30 ps ahead at SS, route-4's SRAM clock
-# pins came 22 ps after the registers that feed them at FF, and 830 of its 1,760 hold buffers
-# sat on SRAM inputs, while setup into the SRAMs had 498 to 652 ps of slack at SS and out of
-# them 652 to 700.
-set sram_clock_advance 100       ;# ps at SS
+# SRAM clock pins lead the mean register arrival. The SRAM pins count in the 80 ps skew target,
+# and the registers alone spread over about 55 ps at SS, so the lead cannot go much past 25 ps.
+# With a 100 ps lead (cts-9), route-5 needed 964 hold buffers against route-4's 1,760, but skew
+# at SS read 105.7 ps.
+set sram_clock_advance 30        ;# ps at SS
 set gate_group_size 20           ;# registers on one clock gate clone
 set hold_margin 10               ;# ps, at SS and FF after the tree
 # Six nets from x1 drivers over 71 to 122 um of wire met the 320 ps slew limit on the flow's
