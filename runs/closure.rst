@@ -325,11 +325,11 @@ synthesis and in every resizer step), and be judged by the same count
 after the first pass.
 
 The second pass left 3,357 violations, against 4,982 in route-4 after its
-second pass. The supply's share fell by half and the signal faults by a
+second pass (the numbers below are from that pass's report). The supply's share fell by half and the signal faults by a
 quarter. The same masters lead the M1 and M2 count. This map draws over
 place-8's cells, before the tree and the hold buffers (route-4's drew over
 its final database), so the charge to masters leaves out the tree and
-repair buffers:
+repair buffers. The image is drawn from the report of the third pass, below:
 
 .. image:: ../doc/images/route5_violations.png
 
@@ -364,3 +364,67 @@ repair buffers:
    * - of them at the supply
      - 1,593
      - 807
+   * - third, the routed database
+     - 3,727
+     - 2,169
+   * - of them shorts
+     - 252
+     - 162
+
+The third pass took 64 minutes and left 2,169 violations, 514 of them at
+the supply::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Corner Spacing       0      1      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0     56      0     33      0      9      0
+    EOL                  0    123      0     20      0     30      0      3      0      0
+    Metal Spacing       49     49      0    440      0     74      0     21      0      1
+    Recheck              6    179      0    123      0     16      0      1      0      0
+    Short                0     72      4     29      0     53      0      2      0      2
+    eolKeepOut           0    555      0     86      0    120      0     12      0      0
+    [INFO DRT-0267] cpu time = 41:55:15, elapsed time = 03:46:42, memory = 23468.91 (MB), peak = 27656.04 (MB)
+
+Total wire length is 526,483 um with 834,980 vias (route-4: 525,413 um and
+864,727). The routed database (5_route.odb) was not finished, extracted or
+judged by the sign-off in this pass, so its timing, drc and lvs are not
+known. Its global routes read -43.6 ps, and the ECO has still not run on a
+routed database.
+
+Stage times
+-----------
+
+The flow must fit a session with its sign-off. This pass ran the stages one
+by one with ``make`` in one build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time
+   * - synthesis (synth-8)
+     - 4
+     - 7 min
+   * - floorplan and placement (place-8)
+     - 11
+     - 27 min
+   * - tree and its repair (cts-9)
+     - 11
+     - 7 min
+   * - global routing and its repairs
+     - 11
+     - 16 min
+   * - detailed routing, to the end of the first pass
+     - 12
+     - 73 min
+   * - second pass
+     - 12
+     - 95 min
+   * - third pass
+     - 12
+     - 64 min
+
+Up to detailed routing the flow takes under an hour. Detailed routing is
+the rest, and at this violation count three passes (with pin access and
+track assignment) took 3 h 47 min, 42 CPU hours and 27.7 GB at peak, so ``make signoff`` from a clean checkout does not yet fit five hours.
+It has not been run end to end.

@@ -438,7 +438,7 @@ say what each run decided.
      -
      -
      -
-     - 22,380 after the first pass, 3,357 after the second
+     - 2,169 (22,380 and 3,357 after the first two passes)
      -
      -
      - closure.rst

@@ -23,8 +23,9 @@ The closure pass that followed (runs/closure.rst) changed the RTL in one
 place (commit b719021) and the flow (commit 598bd69), and took the design
 again through synthesis (synth-8), placement (place-8), the tree (cts-9)
 and global routing (route-5) at 11 threads, and into its bounded detailed
-route at 12 threads, whose first two passes left 22,380 and 3,357
-violations (route-4: 27,103 and 4,982). Route-5 has not reached sign-off;
+route at 12 threads, whose three passes left 22,380, 3,357 and 2,169
+violations (route-4: 27,103, 4,982 and 3,727) in 3 h 47 min. Route-5 has
+not been finished or reached sign-off;
 the figures in the tables below are still signoff-1's unless a row says
 otherwise.
 
@@ -141,8 +142,8 @@ Open:
   beside the M2 to M5 via stacks of the 2.16 um M5 stripes
   (doc/images/route4_violations.png, `make drc-map`). The closure pass
   thinned the stripes to 4.32 um and padded the scan flops and gates.
-  route-5's first two passes left 22,380 and 3,357 violations, against
-  27,103 and 4,982. M2 now holds more than half, and a quarter of the M1
+  route-5's three passes left 22,380, 3,357 and 2,169 violations (162
+  shorts), against 27,103, 4,982 and 3,727 (252 shorts). M2 now holds more than half, and a quarter of the M1
   and M2 faults sit on AO221, AO33 and OA33 cells, 1% of the design
   (doc/images/route5_violations.png). Those masters go on the dont-use list
   next; an unbounded route is worth starting only under about 5,000 after
