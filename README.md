@@ -131,9 +131,11 @@ Closed:
   (`make check-cells`), the scan shift simulation on the routed netlist
   (`make scan-shift`: eight chains, 9,902 flops, 475 s in Icarus), and the
   floorplan and scan check. `make signoff` runs the flow, the command and
-  all of these. It has not been run end to end from a clean checkout, since
-  the flow alone takes about six hours at 12 threads; this pass ran the same
-  make targets stage by stage in one build folder.
+  all of these. It has not been run end to end from a clean checkout. In
+  the closure pass the flow took under an hour to global routing and 3 h
+  47 min for three bounded detailed-route passes at 12 threads (stage times
+  in runs/closure.rst); the passes ran the same make targets stage by stage
+  in one build folder.
 
 Open:
 
