@@ -15,7 +15,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
+set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
 # SRAM CLOCK PINS

@@ -39,7 +39,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
+set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
 # EXTRACTED TIMING

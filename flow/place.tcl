@@ -22,7 +22,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Scan flops stay usable, so the resizer can size them after the swap.
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
+set_dont_use [get_lib_cells $dont_use_cells]
 
 # PADDING
 # Scan flops and clock gates carry the most M1 pins. One free site on each side

@@ -5,9 +5,23 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rdoq.sdc"}]
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 
+# The stage runs in two sessions. The first routes and repairs setup at SS
+# alone: with SS and FF loaded, the resizer had not ended its first setup pass
+# on global routes after 25 minutes, while at SS alone it took route-5's
+# global routes from -43.6 to -23.0 ps in 25 minutes. The second repairs
+# hold at both corners.
+set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "setup"}]
+
 # DATABASE AND CONSTRAINTS
-read_db $pnr_dir/4_cts.odb
-set ::lib_corners {SS FF}
+if {$route_step eq "setup"} {
+  read_db $pnr_dir/4_cts.odb
+  set ::lib_corners {SS}
+} elseif {$route_step eq "hold"} {
+  read_db $pnr_dir/5_0_grt_setup.odb
+  set ::lib_corners {SS FF}
+} else {
+  error "route_global: ROUTE_STEP must be setup or hold, not '$route_step'"
+}
 source $flow_dir/read_liberty.tcl
 set ::SIGNOFF_MODE flow
 set ::env(SIGNOFF_MODE) flow
@@ -16,27 +30,34 @@ read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4*}]
+set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
-# GLOBAL ROUTE
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# GLOBAL ROUTE AND SETUP AT SS
+if {$route_step eq "setup"} {
+  pin_access
+  global_route -congestion_report_file $pnr_dir/reports/5_route_congestion.rpt -verbose
+
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $grt_setup_margin -skip_pin_swap
+  detailed_placement
+  global_route -end_incremental
+
+  estimate_parasitics -global_routing
+  puts [format "grt_setup: wns %.1f ps, tns %.3f ns" [sta::worst_slack -max] \
+    [expr {[sta::total_negative_slack -max] / 1000.0}]]
+  write_db $pnr_dir/5_0_grt_setup.odb
+  exit
 }
-pin_access
-global_route -congestion_report_file $pnr_dir/reports/5_route_congestion.rpt -verbose
 
-# REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-# Setup is repaired with placement parasitics in the tree stage, with a
-# margin. On global routes with both corners loaded, the resizer had not
-# finished its first setup pass after 25 minutes, so only hold is repaired
-# here, and setup misses left after routing go to the ECO stage.
+# HOLD AT SS AND FF
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

@@ -9,6 +9,12 @@ set macro_halo 2.0               ;# rows cut this far around every SRAM
 set channel_width 12.0           ;# between SRAM columns, at least 10
 set tap_cell TAPCELL_ASAP7_75t_L
 
+# CELLS
+# AO221, AO33, OA33 and AO32x1 leave few M2 access points that a neighbour's wire does
+# not block. In route-5's first detailed pass they carried about a third of the M1 and M2
+# violations with 2% of the cells, so they are kept out with the other unused masters.
+set dont_use_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4* */AO221x* */AO33x* */OA33x* */AO32x1_*}
+
 # PLACEMENT
 set place_density 0.62
 set padded_masters {SDFH* ICG*}
@@ -44,6 +50,7 @@ set slew_margin 20               ;# percent of the slew limit, after the tree an
 # its detailed route left 40% of its violations on M2 and 16% on M4 (M3's are mostly at supply via
 # stacks), so M2 and M4 are held back further and long routes go up.
 set route_adjustments {M2 0.55 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set grt_setup_margin 10         ;# ps, setup repair at SS on global routes
 set droute_end_iter 64
 
 # ECO
