@@ -58,6 +58,11 @@ if {$route_step eq "setup"} {
 }
 
 # HOLD AT SS AND FF
+# The kit's delay cells (HB1xp67 to HB4xp67) fall under the xp rule of the
+# dont-use list, but they give more delay per site than any buffer, so they
+# are freed for hold repair. Most hold misses are on SRAM inputs, which need
+# 50 ps of hold at every corner.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
