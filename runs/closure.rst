@@ -428,3 +428,83 @@ Up to detailed routing the flow takes under an hour. Detailed routing is
 the rest, and at this violation count three passes (with pin access and
 track assignment) took 3 h 47 min, 42 CPU hours and 27.7 GB at peak, so ``make signoff`` from a clean checkout does not yet fit five hours.
 It has not been run end to end.
+
+Sign-off of route-5 (signoff-2)
+-------------------------------
+
+Route-5's bounded route was finished as it stood, without the timing ECO
+(fill, final views and the SPEF, 4 threads, about 3 minutes), and judged by
+``signoff run signoff/rdoq.toml -D pnr=... -j 5 --record``, with the RTL
+and bench of commit b719021, in 74 minutes::
+
+    SIGNOFF FAIL rdoq (not signed off): 21 passed; failed: rtl, clocks, electrical; open: routing, drc, lvs, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-1 (route-4)
+     - signoff-2 (route-5)
+   * - routing
+     - 3,124 violations, 240 shorts
+     - 1,688 violations, 147 shorts (555 end-of-line keep-out on M2, 366
+       spacing on M3)
+   * - drc
+     - 191 markers in six rules
+     - 76 markers in six rules (M4.AUX.3, M4.S.1, M4.S.2, M5.S.2,
+       V4.S.1-2-3, V5.S.1-2-3), on the same 55 windows
+   * - lvs
+     - 120 shorts
+     - 97 shorts, no opens
+   * - setup, func at SS
+     - -101.1 ps, 162 endpoints, 2.75 ns
+     - -19.8 ps, 67 endpoints, 0.314 ns
+   * - hold
+     - -10.1 ps at FF on three SRAM write data pins
+     - +3.0 ps, met in both modes
+   * - slew, capacitance
+     - 12 pins over 320 ps at SS
+     - met
+   * - clocks
+     - passed
+     - 12 register clock pins over 60 ps at TT
+   * - rtl
+     - passed
+     - replaying[0] of the trial buffer differs
+   * - power, ir
+     - 64.9 mW, 0.82%
+     - 64.8 mW on the workload, drop within 3% (passed)
+
+The register change of commit b719021 took the worst setup path from
+-101.1 to -19.8 ps. The worst path now runs from the replay's symbol context
+into the adaptation operands::
+
+    Startpoint: u_replay.symbol_context[0]$_SDFFCE_PN0P_
+    Endpoint: u_adapt.operand[1]$_DFF_P_
+         -19.78   slack (VIOLATED)
+
+The slew margin in repair cleared the 12 slew misses, and the SRAM lead of
+100 ps cleared hold. The electrical check itself passed, and failed only
+because the open-items list still named it, so that row is gone.
+
+Two checks that passed on route-4 fail here. The clock slew limit (60 ps
+at TT) is missed on 12 registers of one leaf net below a clone of the trial
+buffer's gather gate. Its BUFx16f leaf buffer drives 11 registers within
+15 um and one (``gather_first``) 90 um away, so the whole net sees
+85 to 94 ps::
+
+    u_trial_buf.gather[87]$_DFF_P_/CLK slew 93.57 net clknet_1_1__leaf_u_trial_buf.gather_clk_clone_4
+
+This is the spread-out clone group of design review C2 again. The rtl
+check finds one register whose next state differs from the RTL::
+
+    fail registers: 1 of 9978 registers' next states differ from the RTL: u_trial_buf.replaying[0]
+    note: 4 registers of the RTL have no partner: u_trial_buf.replay_last[1][1], ...
+
+Every value written into ``replay_last`` (3, 15, 63 or 255) has its two
+low bits set, so synthesis ties those bits to 1 and drops the registers.
+The check starts both designs from any matching state, and from a state
+where those bits are 0 the end-of-replay compare differs. Reset never
+reaches such a state, because ``replaying`` is set in the same cycle as
+``replay_last`` is written, but the check does not know that. The fix
+belongs in the RTL: keep only the six bits that vary.
