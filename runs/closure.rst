@@ -473,7 +473,8 @@ and bench of commit b719021, in 74 minutes::
      - replaying[0] of the trial buffer differs
    * - power, ir
      - 64.9 mW, 0.82%
-     - 64.8 mW on the workload, drop within 3% (passed)
+     - 64.8 mW on the workload, static drop 1.03% (7.2 mV on VSS) with
+       the M5 stripes at 4.32 um
 
 The register change of commit b719021 took the worst setup path from
 -101.1 to -19.8 ps. The worst path now runs from the replay's symbol context
