@@ -55,7 +55,7 @@ $(CTS_ODB): $(STAMPS)/cts.sum
 GRT_ODB := $(PNR_DIR)/5_1_grt.odb
 ROUTE_ODB := $(PNR_DIR)/5_route.odb
 STAGE_INPUTS_grt := $(CTS_ODB) $(SDC) flow/route_global.tcl flow/settings.tcl flow/read_liberty.tcl
-STAGE_INPUTS_route := $(GRT_ODB) flow/route_detail.tcl flow/settings.tcl
+STAGE_INPUTS_route := $(GRT_ODB) flow/route_detail.tcl flow/settings.tcl --text "passes $(ROUTE_PASSES)"
 
 .PHONY: grt route
 grt: $(GRT_ODB)
@@ -70,7 +70,7 @@ $(GRT_ODB): $(STAMPS)/grt.sum
 
 $(STAMPS)/route.sum: | $(GRT_ODB)
 $(ROUTE_ODB): $(STAMPS)/route.sum
-	PNR_DIR=$(PNR_DIR) \
+	PNR_DIR=$(PNR_DIR) $(if $(ROUTE_PASSES),ROUTE_PASSES=$(ROUTE_PASSES)) \
 	    openroad -exit -threads $(NUM_CORES) flow/route_detail.tcl > $(PNR_DIR)/5_route.log 2>&1
 
 # TIMING ECO ON THE ROUTED DATABASE

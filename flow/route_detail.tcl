@@ -10,11 +10,11 @@ read_db $pnr_dir/5_1_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
-# The first route is bounded. The router counts its passes from zero, so an
-# end of 2 gives three passes: route-4 took 57, 99 and 73 minutes at 12
-# threads and left 3,727 violations, which the sign-off's routing and drc
-# checks list. Unbounded, it would run on to 64 passes.
-set route_passes 2
+# The route is bounded. The router counts its passes from zero, so an end of
+# 2 gives three passes: route-5 took 73, 95 and 64 minutes at 12 threads and
+# left 2,169 violations, which the sign-off's routing and drc checks list.
+# Unbounded, it would run on to 64 passes. ROUTE_PASSES sets another bound.
+set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) - 1 : 2}]
 set antenna_route_passes 1
 detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -droute_end_iter $route_passes -verbose 1 \
   -drc_report_iter_step 1
