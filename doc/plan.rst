@@ -667,11 +667,14 @@ Clocking
 --------
 
 One clock, ``clk``, 1.000 ns in mission mode and 5.000 ns in scan shift. The
-RTL has 91 clock gates (``rdoq_clock_gate``, the ICG cell with its test enable
-on ``scan_en``), one for each pipeline stage group and storage group, and one
-for each of the 53 SRAM-word groups of the register file (16 base, 21 range,
-16 misc), which is always written a word at a time and so needs no hold
-multiplexer. None sits at the root.
+RTL has 116 clock gates (``rdoq_clock_gate``, the ICG cell with its test enable
+on ``scan_en``), one for each pipeline stage group, storage group and control
+register group, and one for each of the 53 SRAM-word groups of the register
+file (16 base, 21 range, 16 misc), which is always written a word at a time
+and so needs no hold multiplexer. None sits at the root. About 120 flops stay
+on the free clock: the reset pipeline, valid and handshake flags, one-cycle
+pulses, small state machines and the SRAM wrappers' pin qualifiers. With no
+valid input they are the only registers that are clocked.
 
 A gate clocked near the root leaves its enable path short by the depth of the
 tree below it. On the first tree the gates sat 166 ps from the root and their

@@ -96,6 +96,7 @@ module rdoq_cdf_store (
   logic [63:0] fifo_head;
   logic [63:0] fifo_tail;
   logic [1:0]  fifo_count;
+  logic        dump_clk;
 
   assign load_ready = !pending_any && !reload_active && dump_issue_left == 11'd0;
   assign dump_ready = !pending_any && !reload_active && dump_deliver_left == 11'd0;
@@ -110,6 +111,7 @@ module rdoq_cdf_store (
   logic [4:0] reload_return;
   logic [1:0] set_size_min;
   logic [3:0] set_code;
+  logic       reload_clk;
 
   assign reload_start = hold_need && !set_match && !pending_any && !reload_active
                         && dump_deliver_left == 11'd0;
@@ -120,20 +122,11 @@ module rdoq_cdf_store (
     if (!rst_n) begin
       set_valid <= 1'b0;
       reload_active <= 1'b0;
-      reload_cycle <= 6'd0;
-      reload_return <= 5'd0;
     end else begin
-      if (reload_start) begin
+      if (reload_start)
         reload_active <= 1'b1;
-        reload_cycle <= 6'd0;
-        reload_return <= 5'd0;
-      end else if (reload_active) begin
-        reload_cycle <= reload_cycle + 6'd1;
-        if (reload_write[2])
-          reload_return <= reload_return + 5'd1;
-        if (reload_done)
-          reload_active <= 1'b0;
-      end
+      else if (reload_done)
+        reload_active <= 1'b0;
       if (reload_start || cdf_invalidate)
         set_valid <= 1'b0;
       else if (reload_done)
@@ -141,13 +134,28 @@ module rdoq_cdf_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rdoq_clock_gate u_reload_gate (
+    .clk       (clk),
+    .enable    (reload_start || reload_active || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (reload_clk)
+  );
+
+  always_ff @(posedge reload_clk) begin
     if (!rst_n) begin
+      reload_cycle <= 6'd0;
+      reload_return <= 5'd0;
       set_size <= 3'd0;
       set_plane <= 1'b0;
     end else if (reload_start) begin
+      reload_cycle <= 6'd0;
+      reload_return <= 5'd0;
       set_size <= hold_size;
       set_plane <= hold_plane;
+    end else begin
+      reload_cycle <= reload_cycle + 6'd1;
+      if (reload_write[2])
+        reload_return <= reload_return + 5'd1;
     end
   end
 
@@ -286,7 +294,14 @@ module rdoq_cdf_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rdoq_clock_gate u_dump_gate (
+    .clk       (clk),
+    .enable    (dump_accept || dump_issue || dump_arrive || dump_pop || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
     if (!rst_n) begin
       dump_issue_left <= 11'd0;
       dump_deliver_left <= 11'd0;
@@ -308,7 +323,7 @@ module rdoq_cdf_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dump_clk) begin
     if (!rst_n)
       dump_pointer <= 10'd0;
     else if (dump_accept)

@@ -92,6 +92,17 @@ module rdoq_ingress #(
   logic        issue_done;
   logic        load_done;
   logic        dump_done;
+  logic        take_coef;
+  logic        count_clk;
+  logic        trial_clk;
+  logic        tile_clk;
+  logic        quant_clk;
+  logic        lambda_clk;
+  logic        header_clk;
+  logic        issue_clk;
+  logic        address_clk;
+  logic        load_clk;
+  logic        dump_clk;
 
   // INPUT SKID
   rdoq_skid #(.WIDTH(69)) u_skid (
@@ -170,29 +181,21 @@ module rdoq_ingress #(
   assign apply = head_take && !drop;
   assign begin_block = apply && (head_kind == KIND_COMMIT || head_kind == KIND_TILE_START || head_kind == KIND_TILE_END || head_kind == KIND_LOAD_HEADER);
   assign abort = begin_block && head_kind != KIND_COMMIT && has_trial;
+  assign take_coef = apply && head_kind == KIND_COEF;
 
   // BLOCK STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_trial <= 1'b0;
-      word_count <= 10'd0;
       has_trial <= 1'b0;
       loading <= 1'b0;
       error_flag <= 1'b0;
-      trial_number <= 8'd0;
-      commit_count <= 16'd0;
       handoff <= 1'b0;
       cdf_invalidate <= 1'b0;
       block_abort <= 1'b0;
     end else begin
-      if (apply && head_kind == KIND_COEF) begin
-        in_trial <= !count_last;
-        word_count <= count_last ? 10'd0 : word_count + 10'd1;
-      end
-
       if (begin_block)
         has_trial <= 1'b0;
-      else if (apply && head_kind == KIND_COEF && count_last)
+      else if (take_coef && count_last)
         has_trial <= 1'b1;
 
       if (apply)
@@ -200,18 +203,8 @@ module rdoq_ingress #(
 
       if ((head_take && drop) || abort)
         error_flag <= 1'b1;
-      else if (apply && head_kind == KIND_COEF)
+      else if (take_coef)
         error_flag <= count_last ? 1'b0 : error_flag || last_mismatch;
-
-      if (begin_block)
-        trial_number <= 8'd0;
-      else if (issue_done && issue_last && !issue_commit)
-        trial_number <= trial_number + 8'd1;
-
-      if (apply && head_kind == KIND_TILE_START)
-        commit_count <= 16'd0;
-      else if (apply && head_kind == KIND_COMMIT)
-        commit_count <= commit_count + 16'd1;
 
       handoff <= issue_done || load_done || dump_done || begin_block;
       cdf_invalidate <= apply && (head_kind == KIND_TILE_START || head_kind == KIND_LOAD_HEADER);
@@ -219,29 +212,103 @@ module rdoq_ingress #(
     end
   end
 
+  // WORD COUNT
+  rdoq_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (take_coef || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      in_trial <= 1'b0;
+      word_count <= 10'd0;
+    end else begin
+      in_trial <= !count_last;
+      word_count <= count_last ? 10'd0 : word_count + 10'd1;
+    end
+  end
+
+  // TRIAL AND COMMIT NUMBERS
+  rdoq_clock_gate u_trial_gate (
+    .clk       (clk),
+    .enable    (begin_block || (issue_done && issue_last && !issue_commit) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (trial_clk)
+  );
+
+  always_ff @(posedge trial_clk) begin
+    if (!rst_n || begin_block)
+      trial_number <= 8'd0;
+    else
+      trial_number <= trial_number + 8'd1;
+  end
+
+  rdoq_clock_gate u_tile_gate (
+    .clk       (clk),
+    .enable    ((apply && (head_kind == KIND_TILE_START || head_kind == KIND_COMMIT)) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    if (!rst_n || head_kind == KIND_TILE_START)
+      commit_count <= 16'd0;
+    else
+      commit_count <= commit_count + 16'd1;
+  end
+
   // HEADER REGISTERS
-  always_ff @(posedge clk) begin
+  rdoq_clock_gate u_quant_gate (
+    .clk       (clk),
+    .enable    ((apply && head_kind == KIND_QUANT) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (quant_clk)
+  );
+
+  rdoq_clock_gate u_lambda_gate (
+    .clk       (clk),
+    .enable    ((apply && head_kind == KIND_LAMBDA) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (lambda_clk)
+  );
+
+  rdoq_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    ((apply && head_kind == KIND_HEADER) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge quant_clk) begin
     if (!rst_n) begin
       step <= 16'd0;
       recip <= 17'd0;
+    end else begin
+      step <= head_data[15:0];
+      recip <= head_data[32:16];
+    end
+  end
+
+  always_ff @(posedge lambda_clk) begin
+    if (!rst_n)
       lambda <= 24'd0;
+    else
+      lambda <= head_data[23:0];
+  end
+
+  always_ff @(posedge header_clk) begin
+    if (!rst_n) begin
       size <= 3'd0;
       plane <= 1'b0;
       skip_ctx <= 4'd0;
       dc_ctx <= 2'd0;
-    end else if (apply) begin
-      if (head_kind == KIND_QUANT) begin
-        step <= head_data[15:0];
-        recip <= head_data[32:16];
-      end
-      if (head_kind == KIND_LAMBDA)
-        lambda <= head_data[23:0];
-      if (head_kind == KIND_HEADER) begin
-        size <= head_data[2:0];
-        plane <= head_data[3];
-        skip_ctx <= head_data[7:4];
-        dc_ctx <= head_data[9:8];
-      end
+    end else begin
+      size <= head_data[2:0];
+      plane <= head_data[3];
+      skip_ctx <= head_data[7:4];
+      dc_ctx <= head_data[9:8];
     end
   end
 
@@ -269,14 +336,19 @@ module rdoq_ingress #(
       issue_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (apply && (head_kind == KIND_COEF || head_kind == KIND_COMMIT)) begin
-      issue_commit <= head_kind == KIND_COMMIT;
-      issue_coef <= head_data[LANES*18-1:0];
-      issue_first <= !in_trial;
-      issue_last <= count_last;
-      issue_error <= error_flag || last_mismatch;
-    end
+  rdoq_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (apply && (head_kind == KIND_COEF || head_kind == KIND_COMMIT)),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_commit <= head_kind == KIND_COMMIT;
+    issue_coef <= head_data[LANES*18-1:0];
+    issue_first <= !in_trial;
+    issue_last <= count_last;
+    issue_error <= error_flag || last_mismatch;
   end
 
   // CDF LOAD AND DUMP
@@ -296,17 +368,41 @@ module rdoq_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  rdoq_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    ((apply && head_kind == KIND_LOAD_HEADER) || load_done),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  rdoq_clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (apply && head_kind == KIND_LOAD_DATA),
+    .scan_en   (scan_en),
+    .gated_clk (load_clk)
+  );
+
+  rdoq_clock_gate u_dump_gate (
+    .clk       (clk),
+    .enable    (apply && head_kind == KIND_DUMP),
+    .scan_en   (scan_en),
+    .gated_clk (dump_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (apply && head_kind == KIND_LOAD_HEADER)
       load_address <= head_data[9:0];
-    else if (load_done)
+    else
       load_address <= load_address + 10'd1;
-    if (apply && head_kind == KIND_LOAD_DATA)
-      load_data <= head_data;
-    if (apply && head_kind == KIND_DUMP) begin
-      dump_address <= head_data[9:0];
-      dump_count <= head_data[20:10];
-    end
+  end
+
+  always_ff @(posedge load_clk) begin
+    load_data <= head_data;
+  end
+
+  always_ff @(posedge dump_clk) begin
+    dump_address <= head_data[9:0];
+    dump_count <= head_data[20:10];
   end
 
   // TILE END

@@ -61,6 +61,7 @@ module rdoq_level_out (
   logic [8:0]  group_count;
   logic [7:0]  buffer_words;
   logic [7:0]  first_address;
+  logic        read_clk;
 
   logic [63:0] header_word;
   logic [63:0] level_word;
@@ -92,11 +93,23 @@ module rdoq_level_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit_take) begin
-      descriptor[descriptor_write] <= {commit_eob, commit_last_level, commit_size, commit_plane,
-                                       commit_tag, commit_cul_level, commit_dc_cat, kept_buffer};
+  for (genvar entry = 0; entry < 2; entry++) begin : g_descriptor
+    logic        entry_clk;
+    descriptor_t word;
+
+    rdoq_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (commit_take && descriptor_write == 1'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {commit_eob, commit_last_level, commit_size, commit_plane,
+               commit_tag, commit_cul_level, commit_dc_cat, kept_buffer};
     end
+
+    assign descriptor[entry] = word;
   end
 
   // READ SEQUENCE
@@ -139,7 +152,14 @@ module rdoq_level_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rdoq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (start || level_read_grant || level_read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (start) begin
       reads_left <= group_count;
       returns_left <= group_count;

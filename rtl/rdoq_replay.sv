@@ -169,6 +169,7 @@ module rdoq_replay (
   logic [1:0]  slot;
   logic        pop;
   logic        queue_clk;
+  logic        read_clk;
 
   assign replay_read_request = phase != PHASE_IDLE && reads_left != 9'd0 && read_gap == 2'd0
                                && 2'(head_valid) + 2'(tail_valid) + 2'(read_in_flight) < 2'd2;
@@ -180,7 +181,14 @@ module rdoq_replay (
       arriving_levels[14*word_slot +: 14] = replay_read_data[32*word_slot+18 +: 14];
   end
 
-  always_ff @(posedge clk) begin
+  rdoq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (accept || replay_read_request || read_gap != 2'd0 || replay_read_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       reads_left <= 9'd0;
       read_gap <= 2'd0;
@@ -201,7 +209,7 @@ module rdoq_replay (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (!rst_n)
       read_address <= 8'd0;
     else if (accept)
@@ -261,6 +269,7 @@ module rdoq_replay (
   logic [4:0]  position_base_context;
   logic [4:0]  position_range_context;
   logic        position_clk;
+  logic        walk_clk;
 
   assign level = walk_first ? last_level : head_levels[14*slot +: 14];
   assign level_less_three = level - 14'd3;
@@ -292,7 +301,14 @@ module rdoq_replay (
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  always_ff @(posedge clk) begin
+  rdoq_clock_gate u_walk_gate (
+    .clk       (clk),
+    .enable    ((accept && commit_kept) || walk_advance || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (!rst_n) begin
       walk_left <= 11'd0;
       walk_first <= 1'b0;
@@ -301,7 +317,7 @@ module rdoq_replay (
       walk_left <= commit_eob;
       walk_first <= commit_eob != 11'd0;
       slot <= first_after[1:0];
-    end else if (walk_advance) begin
+    end else begin
       walk_left <= walk_left - 11'd1;
       walk_first <= 1'b0;
       if (!walk_first)
@@ -346,6 +362,7 @@ module rdoq_replay (
   logic [3:0] next_value;
   logic       next_last;
   phase_t     next_phase;
+  logic       symbol_clk;
 
   assign can_load = !symbol_valid || symbol_ready;
   assign range_symbol = range_left > 4'd3 ? 2'd3 : range_left[1:0];
@@ -454,23 +471,30 @@ module rdoq_replay (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      symbol_kind <= next_kind;
-      symbol_context <= next_context;
-      symbol_value <= next_value;
-      symbol_last <= next_last;
-    end
+  // The gate also opens in reset for the range count, so the symbol fields
+  // load there too. They are read only with symbol_valid, which reset clears.
+  rdoq_clock_gate u_symbol_gate (
+    .clk       (clk),
+    .enable    (emit || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    symbol_kind <= next_kind;
+    symbol_context <= next_context;
+    symbol_value <= next_value;
+    symbol_last <= next_last;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (!rst_n) begin
       range_left <= 4'd0;
       range_count <= 2'd0;
-    end else if (emit && phase == PHASE_LEVEL) begin
+    end else if (phase == PHASE_LEVEL) begin
       range_left <= position_range;
       range_count <= 2'd0;
-    end else if (emit && phase == PHASE_RANGE) begin
+    end else if (phase == PHASE_RANGE) begin
       range_left <= range_left - 4'(range_symbol);
       range_count <= range_count + 2'd1;
     end

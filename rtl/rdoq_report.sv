@@ -61,9 +61,22 @@ module rdoq_report (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (report_push_valid)
-      local_data[local_write] <= report_push_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_local
+    logic        entry_clk;
+    logic [31:0] word;
+
+    rdoq_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (report_push_valid && local_write == 1'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= report_push_data;
+    end
+
+    assign local_data[entry] = word;
   end
 
   // ROUND-ROBIN MERGE

@@ -56,6 +56,7 @@ module rdoq_trial_buf #(
   logic                pop;
   logic                head_valid;
   logic                head_first;
+  logic                queue_clk;
 
   logic                active;             // the trial being written awaits its keep decision
   logic                decision_pending;   // decision of a trial not yet started
@@ -68,15 +69,17 @@ module rdoq_trial_buf #(
   logic                target;
   logic [7:0]          write_address;
   logic                start_trial;
+  logic                address_clk;
 
   logic [1:0]          locked;             // level stream not yet accepted
   logic [1:0]          replaying;          // replay has not yet read the last word
-  logic [7:0]          replay_last [2];
-  logic [7:0]          last_word;
+  logic [7:2]          replay_last [2];
+  logic [7:2]          last_word;          // last word to read, whose two low bits are always set
   logic [1:0]          busy;
   logic                oldest;
   logic                lock;
   logic [1:0]          locked_next;
+  logic                last_clk;
 
   logic                read_request;
   logic                read_buffer;
@@ -101,7 +104,15 @@ module rdoq_trial_buf #(
   assign pack_take = pack_valid && pack_ready;
   assign push = pack_take && phase_last;
 
-  always_ff @(posedge clk) begin
+  // The phase shares the queue's gate, which pack_take opens.
+  rdoq_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (pack_take || pop || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (!rst_n)
       phase <= '0;
     else if (pack_take)
@@ -157,7 +168,7 @@ module rdoq_trial_buf #(
   assign head_valid = queue_count != 3'd0;
   assign head_first = entry[queue_head][128];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
@@ -238,7 +249,7 @@ module rdoq_trial_buf #(
           replaying[b] <= commit_eob != 11'd0;
         else if (replay_ready && !lock)
           replaying[b] <= 1'b0;
-        else if (replay_read_request && replay_read_buffer == 1'(b) && replay_read_address == replay_last[b])
+        else if (replay_read_request && replay_read_buffer == 1'(b) && replay_read_address == {replay_last[b], 2'b11})
           replaying[b] <= 1'b0;
       end
       if (level_release)
@@ -253,21 +264,33 @@ module rdoq_trial_buf #(
   // been accepted. A replay that needs no word frees it when it goes idle.
   always_comb begin
     case (commit_size)
-      3'd0:    last_word = 8'd3;
-      3'd1:    last_word = 8'd15;
-      3'd2:    last_word = 8'd63;
-      default: last_word = 8'd255;
+      3'd0:    last_word = 6'd0;     // word 3
+      3'd1:    last_word = 6'd3;     // word 15
+      3'd2:    last_word = 6'd15;    // word 63
+      default: last_word = 6'd63;    // word 255
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (lock)
-      replay_last[kept_index] <= last_word;
+  rdoq_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (lock),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    replay_last[kept_index] <= last_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (pop)
-      write_address <= head_first ? 8'd1 : write_address + 8'd1;
+  rdoq_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    write_address <= head_first ? 8'd1 : write_address + 8'd1;
   end
 
   // READ PORT
