@@ -72,6 +72,7 @@ clean-synth:
 
 # FLOORPLAN AND PLACEMENT
 -include flow/flow.mk
+-include flow/handoff.mk
 
 check-place: $(PLACE_ODB)
 	PLACE_ODB=$(PLACE_ODB) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_place.tcl 2>&1 \
