@@ -37,6 +37,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE AND ELECTRICAL REPAIR
 if {$route_step eq "route"} {
