@@ -55,7 +55,7 @@
       "+test=commit +seed=7",
       "+test=commit +seed=8 +hold_level=1:2 +hold_report=1:3",
       "+test=errors +seed=9 +bp=20 +gap=20",
-      "+test=report +seed=10 +bp=30 +gap=30",
+      "+test=report +seed=10 +bp=30 +gap=30 +stall_period=36 +stall_length=18 +expect_span=10819",
       "+test=workload"
     ]
   },

@@ -24,16 +24,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # SCAN ENABLE
-if {$mode eq "flow"} {
-    # The flow leaves scan_en free so that shift paths get hold repair. It only
-    # changes between shift and capture, at the shift clock, so its setup is
-    # relaxed to five mission cycles and its hold stays on the launching edge.
+if {$mode eq "func"} {
+    # scan_en is static low in mission mode, so func holds it there. The shift
+    # mode leaves it free, to be timed as a west input into every scan flop
+    # and clock gate.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "flow"} {
+    # The flow leaves scan_en free so that shift paths get hold repair. It
+    # switches only in test, with the clock at the 5000 ps shift period, so its
+    # setup is relaxed to five mission cycles and its hold stays on the
+    # launching edge. The shift mode times the same paths in one 5000 ps cycle
+    # with the same budget, so sign-off checks what this multicycle assumes.
     set_multicycle_path 5 -setup -from [get_ports scan_en]
     set_multicycle_path 4 -hold -from [get_ports scan_en]
-} else {
-    # scan_en selects the scan input of every flop and opens every clock gate,
-    # so each sign-off mode holds it: low in mission mode, high in shift.
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

@@ -10,7 +10,7 @@ file mkdir $pnr_dir/reports
 read_db $pnr_dir/2_floorplan.odb
 source $flow_dir/read_liberty.tcl
 # The flow mode leaves scan_en free, so its net is buffered like any other
-# and shift paths get hold repair later. Each sign-off mode holds it again.
+# and shift paths get hold repair later. The func mode holds it at 0.
 set ::SIGNOFF_MODE flow
 set ::env(SIGNOFF_MODE) flow
 read_sdc $sdc_file

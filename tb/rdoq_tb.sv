@@ -95,6 +95,9 @@ module rdoq_tb;
   int    hold_report_from;
   int    hold_report_to;
   int    trial_stall;               // cycles trial_out_ready stays low once dropped
+  int    stall_period;              // regular pattern: trial_out_ready low for stall_length cycles of each period
+  int    stall_length;
+  int    expect_span;               // cycles from the first accepted word to the last result, 0 if unchecked
 
   // RUN STATE
   int  cycle;
@@ -288,6 +291,9 @@ module rdoq_tb;
     if (!$value$plusargs("bp=%d", bp_percent)) bp_percent = 0;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 1000000;
     if (!$value$plusargs("trial_stall=%d", trial_stall)) trial_stall = 1;
+    if (!$value$plusargs("stall_period=%d", stall_period)) stall_period = 0;
+    if (!$value$plusargs("stall_length=%d", stall_length)) stall_length = 0;
+    if (!$value$plusargs("expect_span=%d", expect_span)) expect_span = 0;
     begin
       string text;
       hold_level_from = 0;
@@ -334,6 +340,9 @@ module rdoq_tb;
                hold_report_from, hold_report_to, period_ns);
       $display("RUN records in %0d trial %0d level %0d report %0d pass %0d",
                stimulus_count, trial_count, level_count, report_count, passing_count);
+      if (stall_period > 0)
+        $display("RUN trial_out_ready low for %0d of every %0d cycles, expected span %0d cycles",
+                 stall_length, stall_period, expect_span);
     end
   end
 
@@ -552,7 +561,9 @@ module rdoq_tb;
       report_random = next_random(report_random);
       // A stall longer than a trial leaves a result half sent while the next
       // trial finishes behind it.
-      if (trial_stall_left > 0) begin
+      if (stall_period > 0) begin
+        trial_out_ready = cycle % stall_period >= stall_length;
+      end else if (trial_stall_left > 0) begin
         trial_out_ready = 1'b0;
         trial_stall_left--;
       end else begin
@@ -661,6 +672,16 @@ module rdoq_tb;
     finishing = 1'b1;
     repeat (DRAIN_CYCLES) @(negedge clk);
     if (passing_accepted != passing_count) fail($sformatf("only %0d of %0d passing words were accepted", passing_accepted, passing_count));
+
+    // result timing
+    // Neither the specification nor the model gives cycles under back-pressure,
+    // so expect_span holds the count that the RTL gives. A back stage that keeps
+    // a bubble behind a stall delays the last result.
+    $display("SPAN %0d cycles from the first accepted word (cycle %0d) to the last result word (cycle %0d)",
+             last_result_cycle - first_accept_cycle, first_accept_cycle, last_result_cycle);
+    if (expect_span > 0 && last_result_cycle - first_accept_cycle != expect_span)
+      fail($sformatf("the last result word left %0d cycles after the first accepted word, expected exactly %0d",
+                     last_result_cycle - first_accept_cycle, expect_span));
 
     if (group_total > 0) begin
       int   size_words [5];
