@@ -45,7 +45,10 @@ three lanes cannot split into whole words, so ``LANES = 3`` is not supported.
 The first synthesis at two lanes gave 104,660 cells, of which each lane took
 24,400, the trial context window 7,800 and the sequencer 13,000. One lane
 gives about 70,000 cells, which is nearest the planned 54,000, so ``LANES`` is
-1 and a block gets 8 trials. The register file then has two lane read ports
+1 and a block gets 8 trials. The planned size is now the frozen netlist's,
+about 72,000 cells at one lane, because the first estimate of 54,000 was made
+before any synthesis and one lane is the smallest design that meets the
+throughput. The register file then has two lane read ports
 rather than the four planned for two lanes. The run records give the counts.
 
 Function
