@@ -63,11 +63,7 @@ route: $(ROUTE_ODB)
 
 $(STAMPS)/grt.sum: | $(CTS_ODB)
 $(GRT_ODB): $(STAMPS)/grt.sum
-	ROUTE_STEP=route SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) flow/route_global.tcl > $(PNR_DIR)/5_0_grt_route.log 2>&1
-	ROUTE_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
-	    openroad -exit -threads $(NUM_CORES) flow/route_global.tcl > $(PNR_DIR)/5_0_grt_setup.log 2>&1
-	ROUTE_STEP=hold SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/route_global.tcl > $(PNR_DIR)/5_1_grt.log 2>&1
 
 $(STAMPS)/route.sum: | $(GRT_ODB)

@@ -5,28 +5,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rdoq.sdc"}]
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 
-# The stage runs in three sessions: routing with electrical repair, setup
-# repair at SS alone, and hold repair at SS and FF. With SS and FF loaded, the
-# resizer had not ended its first setup pass on global routes after 25
-# minutes, while at SS alone it took route-5's global routes from -43.6 to
-# -23.0 ps in 25 minutes. Run in the routing session, the setup repair stopped
-# after 30 minutes with GRT-0229 (an edge usage of 65535), so it starts from
-# the saved database, as in that trial.
-set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "route"}]
-
 # DATABASE AND CONSTRAINTS
-if {$route_step eq "route"} {
-  read_db $pnr_dir/4_cts.odb
-  set ::lib_corners {SS}
-} elseif {$route_step eq "setup"} {
-  read_db $pnr_dir/5_0_grt_route.odb
-  set ::lib_corners {SS}
-} elseif {$route_step eq "hold"} {
-  read_db $pnr_dir/5_0_grt_setup.odb
-  set ::lib_corners {SS FF}
-} else {
-  error "route_global: ROUTE_STEP must be route, setup or hold, not '$route_step'"
-}
+read_db $pnr_dir/4_cts.odb
+set ::lib_corners {SS FF}
 source $flow_dir/read_liberty.tcl
 set ::SIGNOFF_MODE flow
 set ::env(SIGNOFF_MODE) flow
@@ -37,42 +18,29 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+
+# GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+pin_access
+global_route -congestion_report_file $pnr_dir/reports/5_route_congestion.rpt -verbose
 
-# GLOBAL ROUTE AND ELECTRICAL REPAIR
-if {$route_step eq "route"} {
-  pin_access
-  global_route -congestion_report_file $pnr_dir/reports/5_route_congestion.rpt -verbose
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
-  estimate_parasitics -global_routing
-  repair_design -slew_margin $slew_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  write_db $pnr_dir/5_0_grt_route.odb
-  exit
-}
-
-# SETUP AT SS
-if {$route_step eq "setup"} {
-  estimate_parasitics -global_routing
-  puts [format "grt_setup: before, wns %.1f ps, tns %.3f ns" [sta::worst_slack -max] \
-    [expr {[sta::total_negative_slack -max] / 1000.0}]]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $grt_setup_margin -skip_pin_swap
-  detailed_placement
-  global_route -end_incremental
-
-  estimate_parasitics -global_routing
-  puts [format "grt_setup: after, wns %.1f ps, tns %.3f ns" [sta::worst_slack -max] \
-    [expr {[sta::total_negative_slack -max] / 1000.0}]]
-  write_db $pnr_dir/5_0_grt_setup.odb
-  exit
-}
-
-# HOLD AT SS AND FF
+# Setup is repaired with placement parasitics in the tree stage, with a
+# margin. On global routes with both corners loaded, the resizer had not
+# finished its first setup pass after 25 minutes. At SS alone it took route-5's
+# global routes from -43.6 to -23.0 ps (trial grt-setup), but in run-6 it
+# stopped twice with an edge usage of 65535 (GRT-0229 in this session, GRT-0228
+# from a saved database). So only hold is repaired here, and setup misses left
+# after routing go to the ECO stage.
+#
 # The kit's delay cells (HB1xp67 to HB4xp67) fall under the xp rule of the
 # dont-use list, but they give more delay per site than any buffer, so they
 # are freed for hold repair. Most hold misses are on SRAM inputs, which need

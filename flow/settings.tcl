@@ -50,7 +50,6 @@ set slew_margin 20               ;# percent of the slew limit, after the tree an
 # its detailed route left 40% of its violations on M2 and 16% on M4 (M3's are mostly at supply via
 # stacks), so M2 and M4 are held back further and long routes go up.
 set route_adjustments {M2 0.55 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
-set grt_setup_margin 10         ;# ps, setup repair at SS on global routes
 set droute_end_iter 64
 
 # ECO
