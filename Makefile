@@ -74,8 +74,9 @@ clean-synth:
 -include flow/flow.mk
 -include flow/handoff.mk
 
-check-place: $(PLACE_ODB)
-	PLACE_ODB=$(PLACE_ODB) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_place.tcl 2>&1 \
+check-place: $(CHECK_ODB)
+	PLACE_ODB=$(CHECK_ODB) PLACE_STAGE=$(CHECK_STAGE) \
+	    openroad -no_init -exit -threads $(NUM_CORES) scripts/check_place.tcl 2>&1 \
 	    | tee $(PNR_DIR)/reports/check_place.log
 	! grep -E "STA-[0-9]+.*(not found|matches nothing)" $(PNR_DIR)/reports/check_place.log
 	grep -q "^check_place: PASS" $(PNR_DIR)/reports/check_place.log
@@ -126,8 +127,8 @@ idle-power:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/rdoq.function -j $(NUM_CORES)
 
-early: $(PLACE_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out build/signoff/rdoq.early -j $(NUM_CORES)
+early: $(CHECK_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_ODB) --out build/signoff/rdoq.early -j $(NUM_CORES)
 
 signoff-run: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
@@ -139,4 +140,4 @@ xcheck:
 	scripts/xcheck.sh
 
 ci:
-	scripts/ci.sh
+	NUM_CORES=$(NUM_CORES) scripts/ci.sh

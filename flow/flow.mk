@@ -1,4 +1,4 @@
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan gpl place check-floorplan
 
 # Stage logs go through stdout, which OpenROAD flushes line by line. Its -log
 # file is written in 8 KB blocks, which hid a detailed route's progress for hours.
@@ -16,22 +16,38 @@ $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sum
 	    openroad -exit -threads $(NUM_CORES) flow/floorplan.tcl > $(PNR_DIR)/2_floorplan.log 2>&1
 
 # PLACEMENT
-STAGE_INPUTS_place := $(FLOORPLAN_ODB) $(SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
-    flow/clone_gates.tcl flow/settings.tcl \
-    flow/read_liberty.tcl flow/layout_image.py
+# Global placement with the scan swap, gate clones and chains is a stage of its
+# own, so that CI can check it without the repairs.
+GPL_ODB := $(PNR_DIR)/3_1_gpl.odb
+STAGE_INPUTS_gpl := $(FLOORPLAN_ODB) $(SDC) flow/place_global.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+    flow/clone_gates.tcl flow/settings.tcl flow/read_liberty.tcl
+STAGE_INPUTS_place := $(GPL_ODB) $(SDC) flow/place.tcl flow/settings.tcl flow/read_liberty.tcl \
+    flow/layout_image.py
 
+gpl: $(GPL_ODB)
 place: $(PLACE_ODB)
 
-$(STAMPS)/place.sum: | $(FLOORPLAN_ODB)
+$(STAMPS)/gpl.sum: | $(FLOORPLAN_ODB)
+$(GPL_ODB): $(STAMPS)/gpl.sum
+	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) flow/place_global.tcl > $(PNR_DIR)/3_1_gpl.log 2>&1
+
+$(STAMPS)/place.sum: | $(GPL_ODB)
 $(PLACE_ODB): $(STAMPS)/place.sum
 	SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/place.tcl > $(PNR_DIR)/3_place.log 2>&1
 	klayout -zz -rd def_file=$(PNR_DIR)/3_place.def -rd image_file=$(PNR_DIR)/reports/3_place.png \
 	    -r flow/layout_image.py
 
+# PLACED-DATABASE CHECKS
+# check-place, early and check-floorplan judge the repaired placement, or the
+# global placement with CHECK_STAGE=gpl, which is what CI builds.
+CHECK_STAGE ?= place
+CHECK_ODB := $(if $(filter gpl,$(CHECK_STAGE)),$(GPL_ODB),$(PLACE_ODB))
+
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: $(PLACE_ODB)
-	PNR_DIR=$(PNR_DIR) openroad -no_init -exit scripts/check_floorplan.tcl \
+check-floorplan: $(CHECK_ODB)
+	PNR_DIR=$(PNR_DIR) PLACE_DB=$(CHECK_ODB) openroad -no_init -exit scripts/check_floorplan.tcl \
 	    > $(PNR_DIR)/reports/check_floorplan.log 2>&1; \
 	    status=$$?; cat $(PNR_DIR)/reports/check_floorplan.log; exit $$status
 

@@ -1,4 +1,9 @@
 set database [expr {[info exists ::env(PLACE_ODB)] ? $::env(PLACE_ODB) : "build/pnr/3_place.odb"}]
+set stage [expr {[info exists ::env(PLACE_STAGE)] ? $::env(PLACE_STAGE) : "place"}]
+if {$stage ni {gpl place}} {
+    puts "check_place: FAIL PLACE_STAGE must be gpl or place, not '$stage'"
+    exit 1
+}
 set failures {}
 
 read_db $database
@@ -60,15 +65,62 @@ foreach inst [$block getInsts] {
 if {$open_supplies} {
     lappend failures "$open_supplies supply pins are on no net"
 }
-foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
-        lappend failures "grid $net: $message"
+proc check_grid {} {
+    global failures
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            lappend failures "grid $net: $message"
+        }
     }
 }
 
-# PLACEMENT
-if {[catch {check_placement -verbose} message]} {
-    lappend failures "placement: $message"
+# PLACEMENT AND GRID
+# A global placement is not on rows yet, so its cell pins miss the supply rails
+# and cells may overhang the core edge. Every cell must be placed inside the
+# die, and a trial legalization with the flow's padding, which is never written
+# back, must then pass the placement and grid checks.
+if {$stage eq "gpl"} {
+    set die [$block getDieArea]
+    set unplaced 0
+    set outside 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            incr unplaced
+            if {$unplaced <= 10} {
+                puts "check_place: [$inst getName] is not placed"
+            }
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            incr outside
+            if {$outside <= 10} {
+                puts "check_place: [$inst getName] lies outside the die"
+            }
+        }
+    }
+    if {$unplaced} {
+        lappend failures "$unplaced cells are not placed"
+    }
+    if {$outside} {
+        lappend failures "$outside cells lie outside the die"
+    }
+
+    source flow/settings.tcl
+    set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+    if {[catch {detailed_placement} message]} {
+        lappend failures "trial legalization: $message"
+    } elseif {[catch {check_placement -verbose} message]} {
+        lappend failures "placement after trial legalization: $message"
+    } else {
+        check_grid
+    }
+} else {
+    check_grid
+    if {[catch {check_placement -verbose} message]} {
+        lappend failures "placement: $message"
+    }
 }
 
 foreach failure $failures {
@@ -77,4 +129,4 @@ foreach failure $failures {
 if {[llength $failures]} {
     exit 1
 }
-puts "check_place: PASS"
+puts "check_place: PASS ($stage)"
