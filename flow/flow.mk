@@ -53,7 +53,8 @@ check-floorplan: $(CHECK_ODB)
 
 # CLOCK TREE
 CTS_ODB := $(PNR_DIR)/4_cts.odb
-STAGE_INPUTS_cts := $(PLACE_ODB) $(SDC) flow/cts.tcl flow/cts_repair.tcl flow/settings.tcl flow/read_liberty.tcl
+STAGE_INPUTS_cts := $(PLACE_ODB) $(SDC) flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
+    flow/settings.tcl flow/read_liberty.tcl
 
 .PHONY: cts
 cts: $(CTS_ODB)

@@ -24,18 +24,35 @@ set clock_layers M4-M7
 set clock_wire_layer M5
 
 # CLOCK TREE
+# Placement cuts every gate into clones of gate_group_size registers for the scan order. The tree
+# stage merges them again and hangs whole gates on a trunk of its own near the root, with the
+# balancing delay below the gates, where it stops when the enables are low.
+set gate_group_size 20           ;# registers on one clock gate clone at placement
+set gate_region_size 200         ;# registers on one whole gate or regional clone in the tree
+set gate_critical_size 40        ;# registers on a clone of a gate short of enable slack
+set gate_enable_reserve 200      ;# ps of ideal-clock enable slack a whole gate needs near the root
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_spine_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx12f_ASAP7_75t_SL
+set clock_spine_size 3           ;# taps or spines below one spine buffer
+set clock_tap_size 6             ;# gate and ungated root pins on one tap
+set ungated_buffer BUFx8_ASAP7_75t_SL
+set ungated_group_size 200       ;# registers below one ungated root
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_stage_delay 20.0       ;# ps at SS, BUFx4 into BUFx4 on a short wire
+set enable_margin 10             ;# ps at SS, enable slack before repair
+set gate_late_limit 0            ;# ps at SS, how late a gate's registers may come for its enable
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_buffer_delay 45         ;# ps at SS, BUFx8 into an SRAM clock pin (25 fF)
 set clock_wire_delay 0.00166     ;# ps per um2, Elmore delay of an M5 wire (19.3 ohm/um, 0.172 fF/um)
 set sram_source_distance 100     ;# um, from a tree net driver to an SRAM clock pin
-# SRAM clock pins lead the mean register arrival. The SRAM pins count in the 80 ps skew target,
-# and the registers alone spread over about 55 ps at SS, so the lead cannot go much past 25 ps.
-# With a 100 ps lead (cts-9), route-5 needed 964 hold buffers against route-4's 1,760, but skew
-# at SS read 105.7 ps.
-set sram_clock_advance 30        ;# ps at SS
-set gate_group_size 20           ;# registers on one clock gate clone
+# The SRAM pins count in the 80 ps skew target. With a 100 ps lead on the mean register arrival
+# (cts-9), route-5 needed 964 hold buffers against route-4's 1,760, but skew at SS read 105.7 ps.
+# The pins are therefore aimed this far ahead of the earliest register. The registers spread over
+# about 45 ps at SS, which leaves the lead and the SRAM tolerance 35 ps of the skew target.
+set sram_clock_lead 15           ;# ps at SS
+set sram_clock_tolerance 10      ;# ps at SS, SRAM pin arrival against its aim
 set hold_margin 10               ;# ps, at SS and FF after the tree
 # Six nets from x1 drivers over 71 to 122 um of wire met the 320 ps slew limit on the flow's
 # estimates and missed it on route-4's extraction, by up to 46 ps.

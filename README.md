@@ -8,184 +8,161 @@ end of block by running cost, and keeps the cheapest trial of each block. On
 commit it replays that trial through AV1 CDF adaptation at one symbol a
 cycle, sends the levels east to the entropy coder and the block's bits north
 on a report chain. Eight copies stand in a column, one per tile column of
-4K60 10-bit 4:2:0.
+4K60 10-bit 4:2:0. doc/integration.rst gives what the encoder core needs to
+place, power, clock and time that column.
 
-![Routed and filled rdoq (run route-4): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
+![Routed and filled rdoq (run route-5): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
 
-The design has one lane (`LANES = 1`, chosen from the first synthesis), about
-79,000 standard cells and six SRAM macros on a 207.36 x 129.6 um die. The
-figures below come from the runs named in runs/runs.rst (runs/full_pass.rst
-for this pass), all at 12 threads on the RTL of commit 0399715: synthesis
-synth-7, placement place-7, clock tree cts-8, global routing route-3 and
-detailed routing route-4, made by the flow of commit f475eb3, and the whole
-sign-off run signoff-1 on route-4's GDS with the bench of commit f0e19b2.
-The closure pass that followed (runs/closure.rst) changed the RTL in one
-place (commit b719021) and the flow (commit 598bd69), and took the design
-again through synthesis (synth-8), placement (place-8), the tree (cts-9)
-and global routing (route-5) at 11 threads, and into its bounded detailed
-route at 12 threads, whose three passes left 22,380, 3,357 and 2,169
-violations (route-4: 27,103, 4,982 and 3,727) in 3 h 47 min. Route-5 has
-not been finished or reached sign-off;
-the figures in the tables below are still signoff-1's unless a row says
-otherwise.
+The design has one lane (`LANES = 1`, chosen from the first synthesis),
+about 72,000 standard cells after synthesis and six SRAM macros on a
+207.36 x 129.6 um die. **It is not signed off.** The best routed database is
+route-5: the RTL of commit b719021, the flow of commit a7b1683, three bounded
+detailed-route passes (2,169 router violations left), finished without the
+timing ECO and judged by the whole sign-off run signoff-2. Unless a row says
+otherwise, the figures below are signoff-2's, and runs/closure.rst records
+the runs behind them. The RTL and flow have moved on since route-5 (below);
+no database of the current RTL has been routed yet.
 
-## RTL freeze
+## RTL
 
-The RTL was frozen at commit 0399715. Commit b719021 changed it once since,
-for the worst setup path of signoff-1: the register file's adaptation read
-select now comes from a registered copy of the CDF store's pending test.
-No cycle moved at the ports, and an assertion holds the copy equal to the
-test. Sign-off's lock, design, bench, coverage and mutants checks pass on
-it (run r5.function, the same five surviving mutants). Its rtl, equiv and
-gatesim checks need a finished database and have not run on it yet. The die is 207.36 x 129.6 um, 26,874
-um2, which is what the 54% starting utilization gives for this netlist on
-whole 10.8 um strap pitches (53.7% at the floorplan). From here an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit.
+The RTL was frozen at commit 0399715, and each later change has a reason
+from a report in its commit.
 
-The change that the first full pass called for was the gating of the trial
-buffer SRAM wrappers' address and write data registers (272 flops that
-loaded every cycle). The rest of the idle power miss lies in the clock tree
-above the gates, which is the flow's to fix: with 83 of the 93 gates left
-whole at the root, their enables still met timing after the tree (trial
-cts-x4), so the enables need no earlier registers.
+- b719021: signoff-1's worst setup path (-101.1 ps) ran from the CDF store's
+  pending count through the register file's read select. That select now
+  comes from a registered copy of the test, and an assertion holds the copy
+  equal to it.
+- 04c1815: an idle-power report showed 649 registers on the free clock,
+  taking 0.86 mW of a trial tree's 2.8 mW idle. 23 new clock gates put 529 of
+  them behind enables, and the idle ratio on the synthesized netlist with
+  ideal clocks fell from 19.0% to 9.6%. The same commit drops the two
+  constant bits of the trial buffer's `replay_last`, which signoff-2's rtl
+  check flagged.
+
+No cycle moved at the ports in either change: all twelve bench runs trace
+the same port values cycle for cycle. Sign-off's lock, design, bench,
+coverage and mutants checks pass on the current RTL and bench (run
+r8.function, 27 of 30 mutants caught and 19 of 20 in control logic). The die
+is 207.36 x 129.6 um, 26,874 um2, which the 54% starting utilization gives
+on whole 10.8 um strap pitches.
 
 ## Targets
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -101.1 ps in func, 162 endpoints, 2.75 ns in all, on route-4's extracted routes (signoff-1); met in shift | missed |
-| hold at SS and FF | slack >= 0 | -10.1 ps at FF, 3 endpoints into SRAM write data pins, in func and shift (signoff-1); met at SS | missed |
-| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload` on the RTL, signoff-1; every bench run also passes on route-4's netlist) | met |
-| SLVT share of cells | <= 28% | 25.7% of 78,955 cells (`make check-cells`, route-4) | met |
-| clock insertion delay | <= 350 ps | 311.8 ps at SS, 212.3 ps at FF, over every register and SRAM pin (`make check-clock`, route-4's SPEF) | met |
-| clock skew | <= 80 ps | 60.9 ps at SS, 40.9 ps at FF, same run | met |
-| idle standard-cell power against full load | <= 15% | 25.9% on route-4's netlist with its SPEF, TT: idle 5.174 mW against load 19.939 mW (`make idle-power`) | missed |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -19.8 ps in func, 67 endpoints, 0.314 ns in all (signoff-2, route-5 without the ECO); shift met, with `scan_en` now timed | missed |
+| hold at SS and FF | slack >= 0 | +3.0 ps, both modes (signoff-2) | met |
+| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-2; every bench run also passes on route-5's netlist) | met |
+| SLVT share of cells | <= 28% | 25.7% of 78,955 cells (`make check-cells`, route-4); not measured on route-5 | met on route-4 |
+| clock insertion delay | <= 350 ps | 302.1 ps at SS, 206.5 ps at FF, latest sink from the clk pin (route-5's timing models, `make handoff`) | met |
+| clock skew | <= 80 ps | 135.4 ps at SS and 88.8 ps at FF from the earliest sink (SRAM pins 100 ps ahead) to the latest, same models; registers alone 60.9 ps at SS on route-4 (`make check-clock`) | missed on route-5 |
+| clock pin slew at TT | <= 60 ps | 93.6 ps on 12 registers of one gate clone leaf (signoff-2) | missed |
+| idle standard-cell power against full load | <= 15% | 25.8% on route-5's netlist with its SPEF, TT: idle 5.126 mW against load 19.869 mW (`make idle-power`); 9.6% on the current RTL's synthesized netlist without a tree (development figure) | missed |
 | starting utilization | 54% | 53.7% at the floorplan, 62% routed | met |
-| static IR drop | <= 3% a rail | 0.82% (5.8 mV), static, at the workload's power (signoff-1) | met |
-| cells (planned 54,000, limit 108,000) | | 72,048 synthesized, 78,955 routed without fill and taps | within the limit |
+| static IR drop | <= 3% a rail | 1.03% (7.2 mV) at the workload's 64.8 mW (signoff-2) | met |
+| cells (planned 72,000, limit 108,000) | | 72,518 synthesized (synth of run-6), 79,411 routed nets on route-5 | within the limit |
 | outline | height whole 10.8 um pitches, width 1.6 times | 129.6 um = 12 pitches, 207.36 um | met |
 
+The planned size was first estimated at 54,000 cells, before any synthesis;
+one lane, the smallest design that meets the throughput, gives about 72,000.
 Timing is flat: the macro is one level, so sign-off's timing of it is flat
 timing.
 
 ## Sign-off
 
-The whole sign-off run signoff-1 (`signoff run signoff/rdoq.toml -j 11
---record`, 45 minutes) judged route-4's routed, filled GDS in the func
-and shift modes at SS, TT and FF. Its verdict is SIGNOFF FAIL with 22 checks passed.
-The failure of clocks came only from a stale row in the list of open items
-(nothing failed under it). With that row removed, clocks passed alone
-(run rdoq.clocks, `--only clocks`), so what is left open is routing, drc,
-lvs, slack and electrical. The runs table
-and runs/full_pass.rst hold its lines.
+signoff-2 (`signoff run signoff/rdoq.toml -D pnr=... -j 5 --record`,
+74 minutes) judged route-5's routed, filled GDS in the func and shift modes
+at SS, TT and FF, with the RTL and bench of commit b719021:
+
+    SIGNOFF FAIL rdoq (not signed off): 21 passed; failed: rtl, clocks, electrical; open: routing, drc, lvs, slack
 
 | check | result |
 | --- | --- |
-| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught and 18 of 20 in control logic |
-| gatesim | pass: every bench run on the synthesized and the routed netlist |
-| size, equiv, structure, crossings | pass (equiv with `scan_en` at 0, `scan_out` not compared) |
-| rtl | pass; 26 of 30,456 compare points rest on 20,000 random cycles, not a proof |
-| placement, macros, grid | pass |
-| routing | no opens and no net outside the die or above M7; 3,124 rule violations by the check's count, 240 of them shorts, most of the rest end-of-line keep-out on M2 and spacing on M3 |
-| antenna | not applicable: the kit has no antenna rules |
-| drc | 191 markers in six M4 to V6 rules on 55 of the 273 windows, on layers where the router left violations (not matched place by place) |
-| lvs | 120 shorts, among them VDD to VSS; no opens |
-| power | pass |
-| ir | pass: 0.82% (5.8 mV) static drop at the workload's 64.9 mW, SRAMs included |
-| corners, parasitics, sdc, constrained, exceptions | pass |
-| clocks | pass (run rdoq.clocks, after the stale row was removed): skew 57 ps at SS, clock-pin slew 59 ps |
-| slack | setup -101.1 ps in func at SS (shift met); hold -10.1 ps at FF on 3 SRAM write data pins, both modes |
-| electrical | 12 pins over the 320 ps slew limit at SS, worst 366 ps, in both modes |
-| goals | pass: 0.913 trial coefficients a cycle a lane, against 0.745 |
-| record | not compared: this run wrote runs/signoff.csv (23 figures) with `--record` |
+| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught |
+| gatesim, equiv, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared) |
+| rtl | fail: `replaying[0]` of the trial buffer differs from start states that reset never reaches, because synthesis tied two constant bits of `replay_last`; the RTL no longer has them (04c1815) |
+| placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, goals | pass |
+| routing | 1,688 rule violations, 147 of them shorts; no opens |
+| drc | 76 markers in six M4 to V5 rules on 55 of 273 windows, where the router left violations |
+| lvs | 97 shorts, no opens |
+| slack | setup -19.8 ps in func at SS; hold met |
+| clocks | clock pin slew 93.6 ps at TT on 12 registers of one gate clone leaf (limit 60); port skew met |
+| electrical | passed; it failed only because the open-items list still named it, and that row is gone |
 
-Timing is flat: the macro is one level, so sign-off's timing of it is flat
-timing. The misses stand in signoff/pending with their figures.
+The misses stand in signoff/pending with their figures.
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (doc/plan.rst), the interface (doc/interface.rst) and the
-  design review (doc/design_review.rst), with the cases found against the
-  clock gate clones (C1 to C4).
+- The specification (doc/plan.rst), the interface (doc/interface.rst), the
+  design review (doc/design_review.rst) and the integration notes
+  (doc/integration.rst).
 - The bit-exact reference model (model/) and its self-checks.
-- The full RTL (rtl/) at one lane, frozen at commit 0399715.
-- The self-checking testbench (tb/): all twelve runs pass on the RTL and on
-  route-4's netlist, and the four-state check in Icarus (`make xcheck`)
-  passes. The twelfth run holds `trial_out_ready` low for 30 cycles at a
-  time, so that a trial finishes behind a half-sent result.
-- Sign-off's function checks on the frozen RTL: design, bench, coverage and
-  mutants. CI runs them, with lock.
-- The flow from synthesis to GDS as the project's own stages (flow/):
-  floorplan, power grid, scan-flop swap, gate clones, eight scan chains of
-  1,237 and 1,238 flops stitched by placement, the clock tree with SRAM pins
-  aimed ahead of the registers, global routing without overflow,
-  detailed routing bounded at three passes, fill, SPEF and GDS.
-- A whole sign-off run on the routed GDS in func and shift at SS, TT and FF
-  (signoff-1). Lock, function, logic, placement, macros, grid, power,
-  corners, parasitics, clocks, sdc, constrained and exceptions pass.
-- The project's own checks on route-4, each seen to fail on a bad input:
-  insertion delay and skew at SS and FF (`make check-clock`), SLVT share
-  (`make check-cells`), the scan shift simulation on the routed netlist
-  (`make scan-shift`: eight chains, 9,902 flops, 475 s in Icarus), and the
-  floorplan and scan check. `make signoff` runs the flow, the command and
-  all of these. It has not been run end to end from a clean checkout. In
-  the closure pass the flow took under an hour to global routing and 3 h
-  47 min for three bounded detailed-route passes at 12 threads (stage times
-  in runs/closure.rst); the passes ran the same make targets stage by stage
-  in one build folder.
+- The full RTL (rtl/) at one lane, with the gating change of 04c1815.
+- The self-checking testbench (tb/): twelve runs pass on the RTL and on
+  route-5's netlist, and the four-state check in Icarus (`make xcheck`)
+  passes. The report run holds its cycle count under a fixed stall pattern
+  (10,819 cycles), which catches the back pipeline's stall mutant.
+- Sign-off's function checks on the current RTL (r8.function). CI runs
+  them with lock.
+- The shift mode times `scan_en` as a west input into every scan flop and
+  gate test enable (1.876 ns of setup slack at SS on route-5). The flow
+  mode's multicycle of five assumes the shift clock, which the shift mode
+  checks.
+- The flow from synthesis to GDS as the project's own stages (flow/), and
+  the hand-off views (`make handoff`: LEF, Liberty at SS, TT and FF,
+  netlists, SPEF, SDC of each mode, manifest), with the Liberty check
+  (every port arc within 10 ps of the routed macro, largest 1.8 ps on
+  route-5) and the stacking check, each seen to fail on a bad copy.
+- Whole sign-off runs on routed GDS: signoff-1 (route-4) and signoff-2
+  (route-5).
 
 Open:
 
-- Routing: route-4 left 3,727 router violations after three passes, which
-  give signoff-1's drc markers and 120 lvs shorts. A third of them sat
-  beside the M2 to M5 via stacks of the 2.16 um M5 stripes
-  (doc/images/route4_violations.png, `make drc-map`). The closure pass
-  thinned the stripes to 4.32 um and padded the scan flops and gates.
-  route-5's three passes left 22,380, 3,357 and 2,169 violations (162
-  shorts), against 27,103, 4,982 and 3,727 (252 shorts). M2 now holds more than half, and a quarter of the M1
-  and M2 faults sit on AO221, AO33 and OA33 cells, 1% of the design
-  (doc/images/route5_violations.png). Those masters go on the dont-use list
-  next; an unbounded route is worth starting only under about 5,000 after
-  the first pass.
-- Setup: the read-select path of signoff-1 (-101.1 ps) is fixed in the RTL;
-  on route-5's global routes setup reads -43.6 ps (6.8 ns TNS), now in the
-  lane's and the end-of-block sequencer's cost arithmetic. The flow repairs
-  setup only up to the tree; a setup repair at SS alone on global routes
-  (trial grt-setup: -43.6 to -23.0 ps in 25 minutes) and the timing ECO on the routed database are the next steps.
-- Hold and slew: route-4's 1,760 hold buffers came from FF, 829 of them on
-  SRAM inputs whose clock came after the launching flops. Aiming the SRAM
-  pins 100 ps ahead cut route-5's hold buffers to 964, but breaks the 80 ps
-  skew target over every sink (105.7 ps at SS on cts-9, estimated): the SRAM
-  lead must stay within the skew target and hold at FF. The slew misses were
-  six x1-driven nets of 71 to 122 um; repair now keeps a 20% slew margin.
-  The 136 drivers without parasitics in signoff-1's SPEF are unused SRAM
-  read data outputs with no load.
-- Idle power: 25.9% of full load on route-4's netlist with its SPEF, 3.71 of
-  the 5.17 mW idle in the tree above the 507 gates and clones (design review
-  C1). Trial cts-x5 built the structure that C1 asks for (134 gates on an
-  own trunk, padding below the gates, scripts in runs/trials/cts_x5): 20.2%
-  without parasitics, because the load fell with the idle power. The 649
-  ungated flops take 0.86 mW of its 2.8 mW idle, so they must be gated in
-  the RTL as well.
-- Clone groups can span up to 145 um (design review C2), and the scan shift
-  simulation has no cell delays (C4).
+- Routing, drc and lvs: the detailed route is bounded at three passes
+  (about four hours at this density), which leaves about 2,000 violations.
+  Run-6 (current flow, RTL of b719021) keeps AO221, AO33, OA33 and AO32x1
+  out of synthesis and repair, because they carried a third of route-5's
+  M1 and M2 faults; its first pass is the test. An unbounded route is worth
+  starting only under about 5,000 violations after the first pass.
+- Setup: -19.8 ps on route-5 needs the timing ECO on a routed database. A
+  setup repair at SS on global routes stopped twice with GRT-0228/0229 (an
+  edge usage of 65535) and is out of the flow.
+- Hold: the kit's delay cells are now used for hold, which cut run-6's hold
+  buffers to 1,106 at the 30 ps SRAM lead, against 1,760 on route-4.
+- Clock: the tree stage now builds the structure of design review C1
+  (whole gates near the root on a trunk of our own, balancing delay below
+  the gates, SRAM pins aimed 15 ps ahead of the earliest register,
+  runs/clock_own.rst). On place-8 (cts-10, placement estimates) it passes
+  the clock check at SS (62.0 ps skew, 332.8 ps insertion) and FF, but
+  leaves -21.4 ps of setup after its repair and more hold at FF than cts-9.
+  It has not reached a routed database. On route-5 the SRAM pins 100 ps
+  ahead broke the skew target, and one spread-out gate clone leaf misses
+  the clock slew limit (design review C2).
+- Idle power: 25.8% on route-5. The gating of 04c1815 and the own trunk
+  together are the fix; neither has reached a routed database.
+- Release 1.0 is not made (see Release).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
-- Surviving mutants in the sign-off's draw. Two are equivalent: the reset of
-  the context unit's held index (written before it is ever read) and bit 16
-  of the quantizer's partial sum (only bits 19 and up reach the rounded
-  level). Three change no port: the misc SRAM's chip enable held high, the
-  back pipeline's clock gate enable held open, and a stall term that adds a
-  few cycles of latency under back-pressure. The sign-off does not allow a
-  bench to look inside the design, so these have no better test, and only a
-  power figure could show the first two.
+- Surviving mutants: two are equivalent (the reset of the context unit's
+  held index, written before it is ever read, and bit 16 of the quantizer's
+  partial sum, of which only bits 19 and up reach the rounded level). Two
+  change no port: the misc SRAM's chip enable held high and the back
+  pipeline's clock gate enable held open. Only a power figure could show
+  them, and the sign-off does not let a bench look inside the design.
 - The resizer stops with a vector index out of range in a second setup pass
   after the clock tree (runs/clock_tree.rst), so that pass is left out.
-- CI took 42 minutes in its last landing, against the 20 minutes aimed at,
-  most of it in synthesis and placement.
+- `make signoff` has not run end to end from a clean checkout; with three
+  detailed-route passes it takes about six hours.
+
+## Release
+
+Release 1.0 has not been made. It needs a routed database of the current
+RTL: `make handoff` then builds the views from it, and 1.0 is released from
+that database, signed off or with its misses in signoff/pending. The views
+and both of their checks have run on route-5 (`make handoff
+PNR_DIR=...`), whose RTL is older than the current one.
 
 ## Building and testing
 
