@@ -205,7 +205,11 @@ run place-6 with a tree built but not repaired.
        buffers, padding below the gates): 20.2% without parasitics, with
        1.6 mW in the tree, because the load fell with the idle power. The
        649 ungated flops take 0.86 mW of the 2.8 mW idle on their own, so
-       the fix also needs them gated in the RTL.
+       the fix also needs them gated in the RTL. Both are now in: commit
+       04c1815 gates 529 of those flops, and the tree stage builds the own
+       trunk (cts-10 on place-8: 21.7% without parasitics before the RTL
+       change). Route-5 with its SPEF read 25.8%. Open until a routed
+       netlist of both reads 15% or less.
      - ``make idle-power``
    * - C2
      - The clone groups are cut by count along the longer axis, so a group can
