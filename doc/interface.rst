@@ -434,16 +434,19 @@ Scan
 opens every clock gate. ``scan_en`` is low in mission mode. The chains are
 stitched after placement, so the RTL has ``scan_out`` tied low.
 
-.. list-table:: Scan chains of the placed netlist
+The chains split the scan flops as evenly as they can, so their lengths
+follow the netlist. The table gives route-5's (9,903 flops).
+
+.. list-table:: Scan chains of route-5
    :header-rows: 1
 
    * - chain
      - flops
      - output after shifting a bit in
-   * - 0 and 4
+   * - 0
      - 1,237
      - its inverse, 1,237 clocks later
-   * - 1, 2, 3, 5, 6 and 7
+   * - 1 to 7
      - 1,238
      - the bit itself, 1,238 clocks later
 
