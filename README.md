@@ -178,14 +178,15 @@ Test command (what CI runs): `make ci`
 | `make lint` | Verilator lint and a Yosys read of the RTL |
 | `make xcheck` | the four-state reset check in Icarus |
 | `make synth` | ORFS synthesis, cells by unit in build/synth/stat.txt |
-| `make floorplan`, `make place` | the floorplan, and placement with gate clones and scan chains |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (setup at SS, then hold at SS and FF), fill with final views and SPEF, and the GDS. The routed database is finished as it is unless `ECO=1` is given, which puts the ECO in between |
+| `make floorplan`, `make gpl`, `make place` | the floorplan, global placement with the scan swap, gate clones and scan chains, and the repaired, legalized placement |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (setup at SS, then hold at SS and FF), fill with final views and SPEF, and the GDS. Detailed routing is bounded at three passes (`ROUTE_PASSES` sets another bound). The routed database is finished as it is unless `ECO=1` is given, which puts the ECO in between |
 | `make drc-map` | the detailed router's violations (DRC_REPORT, the last pass by default) drawn over the placement, with counts by what they touch |
-| `make check-floorplan`, `make check-place` | the floorplan, scan-chain and placed-database checks |
+| `make check-floorplan`, `make check-place` | the floorplan, scan-chain and placed-database checks, on the placement or (`CHECK_STAGE=gpl`) the global placement |
 | `make check-clock`, `make check-cells` | insertion delay and skew at SS and FF, and the SLVT share, on the final database |
 | `make scan-shift`, `make idle-power` | the scan shift simulation and the idle-against-load power check on the final netlist |
-| `make early` | `signoff run --early` on the placed database |
-| `make ci` | lock, design, bench, coverage and mutants in sign-off, the flow to placement with its checks, the early sign-off and the floorplan check |
+| `make early` | `signoff run --early` on the placed database, or on the global placement with `CHECK_STAGE=gpl` |
+| `make ci` | synthesis, then lock, design, bench, coverage and mutants in sign-off beside the flow to global placement, and on that placement the early sign-off, the placed-database check and the floorplan check |
+| `make handoff` | the hand-off views from the finished database (`PNR_DIR` may name another build) into build/handoff, with `make check-liberty` and `make check-stack`; each view also has its own target (`handoff-lef`, `handoff-lib`, `handoff-netlist`, `handoff-spef`, `handoff-sdc`, `handoff-gds`, `handoff-manifest`) |
 | `make signoff` | the flow to GDS, the whole sign-off run and every check above that it does not make |
 
 `python3 model/check_model.py` checks the model, and
