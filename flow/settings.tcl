@@ -37,7 +37,9 @@ set clock_tap_buffer BUFx12f_ASAP7_75t_SL
 set clock_spine_size 3           ;# taps or spines below one spine buffer
 set clock_tap_size 6             ;# gate and ungated root pins on one tap
 set ungated_buffer BUFx8_ASAP7_75t_SL
-set ungated_group_size 200       ;# registers below one ungated root
+# After the RTL gating only 120 registers run free, spread over the die. On one root (cts-13)
+# they were the latest sinks, up to 355.3 ps at SS, and padded every gate to them.
+set ungated_group_size 30        ;# registers below one ungated root
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_stage_delay 20.0       ;# ps at SS, BUFx4 into BUFx4 on a short wire
