@@ -509,3 +509,140 @@ where those bits are 0 the end-of-replay compare differs. Reset never
 reaches such a state, because ``replaying`` is set in the same cycle as
 ``replay_last`` is written, but the check does not know that. The fix
 belongs in the RTL: keep only the six bits that vary.
+
+Second round: masters, delay cells and the tree (run-6, run-7)
+--------------------------------------------------------------
+
+Run-6 took the flow of commit 8e5b402 (RTL of b719021) from synthesis to the
+first detailed-route pass, with three changes: AO221, AO33, OA33 and AO32x1
+kept out of synthesis and every resizer step, the kit's delay cells
+(HB1xp67 to HB4xp67) freed for hold repair on global routes, and a setup
+repair at SS on global routes. Its stages are synth-9, place-9, cts-11 and
+route-6. Run-7 took the gated RTL of commit 04c1815 through the same flow to
+global routing (synth-10, place-10, cts-12, route-7 global). Both ran at 6
+to 10 threads beside other work.
+
+Keeping the four masters out cost little: synthesis gave 72,518 cells and
+9,288.5 um2 against synth-8's 71,782 and 9,215.6 um2, with +7.2 ps of setup
+(+8.7). Placement ended at +1.6 ps and 60.05% (place-8: +8.8 ps, 59.73%).
+
+The setup repair on global routes did not run. Inside the routing session
+it stopped after 30 minutes, and from the saved database after another 30,
+both times in the resizer's incremental routing::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (184, 111) usage=65535 limit=3400
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (171, 12) usage=65535 limit=3300
+
+The second try also printed GRT-0304 (routing segments not restored from
+the guides) for one net before it stopped. An edge usage of 65535 is an
+unsigned count that went below zero. The trial grt-setup had run the same
+commands on route-5's finished global routes, after hold repair and the
+antenna step, without this. The stage is one session again, as in route-5,
+and setup goes to the ECO. One slip in the split is recorded too: it lost
+the layer adjustments, and the first routing session of run-6 used M2 at
+40% with no overflow (57% with the adjustments). That database was thrown
+away and the adjustments restored before any detailed routing.
+
+The delay cells did what they were freed for. Hold repair on route-6's
+global routes inserted 803 cells, every one of them an HB cell, on 983
+failing endpoints, after 303 in the tree stage: 1,106 in all, at the same
+30 ps SRAM lead as route-4, which needed 1,760 buffers. Utilization after
+global routing is 62.62% (route-5: 62.13%, with the 100 ps lead).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-5
+     - route-6
+     - route-7 (gated RTL)
+   * - setup WNS / TNS on global routes
+     - -43.6 ps / 6.77 ns
+     - -45.9 ps / 7.41 ns
+     - -56.3 ps / 8.40 ns
+   * - hold WNS on global routes
+     - +9.6 ps
+     - +1.8 ps
+     - +9.2 ps
+   * - hold cells, tree stage and global routes
+     - 324 + 640
+     - 303 + 803
+     - 250 + 779
+   * - utilization after global routing
+     - 62.13%
+     - 62.62%
+     - 61.18%
+   * - violations after the first detailed pass
+     - 22,380
+     - 19,767
+     -
+
+Route-6's first pass took 67 minutes at 10 threads (10 h 16 min of CPU,
+24.5 GB at peak) and left 19,767 violations, 12% fewer than route-5::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0    682      0    165      0    162      0     17      0      1      0      0
+    Metal Spacing      139    396      0   1521      0    632      0    204      0     44      0      9
+    Short                0   1170     34    249     17    500     32    170      3     76      4      8
+    eolKeepOut           0   4647      0    583      0    860      0     72      0      9      0      0
+
+End-of-line keep-out on M2 fell from 6,090 to 4,647 and EOL on M2 from 900
+to 682, which is about the share that the four masters carried. The count
+is still four times the 5,000 at which an unbounded route is worth
+starting, so the masters were one cause among several, and M3 spacing
+(1,521, mostly at the supply via stacks) did not move. The router writes no
+report for the first pass, so this pass has no violation map.
+
+On run-7's global routes the worst path runs from the adaptation unit's
+``update_part`` (one of the free registers, clocked at 291.5 ps) through a
+96-load net into ``write_word``, clocked at 246.4 ps, so 45 ps of the
+-56.3 ps is skew between the two. The own tree below balances such pairs
+more closely.
+
+The own tree on the gated RTL (cts-13, cts-14)
+----------------------------------------------
+
+The tree stage of commit e50d1ff (runs/clock_own.rst) was run on run-7's
+placement, with placement parasitics and estimated clock wires. With the
+RTL gating only 120 registers run free. On one ungated root (cts-13) they
+were the latest sinks::
+
+    CTS branch ungated_root_0      120 registers  333.6 to  355.3 ps,  0 stages below
+    FAIL  insertion            355.3 ps at rst_pin_q$_DFF_P_/CLK, limit 350 ps
+
+On roots of 30 (cts-14, commit e13be4b) they come at 291 to 308 ps and the
+rest of the tree is padded to an earlier target::
+
+    PASS  insertion            320.7 ps at u_regfile.g_range_word[11].cdf[17]$_DFF_P_/CLK, limit 350 ps
+    PASS  skew                 53.1 ps, 267.5 to 320.7 ps, limit 80 ps
+    PASS  insertion            220.0 ps at u_trial.u_eob_seq.e1_r_all[13]$_DFF_P_/CLK, limit 350 ps
+    PASS  skew                 32.3 ps, 187.7 to 220.0 ps, limit 80 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-12 (flow tree)
+     - cts-13
+     - cts-14
+   * - setup WNS after the stage's repair
+     - -5.5 ps
+     - -13.4 ps
+     - -2.7 ps
+   * - hold cells added by the repair
+     - 250
+     - 465
+     - 349
+   * - insertion / skew at SS, estimated
+     -
+     - 355.3 / 71.4 ps
+     - 320.7 / 53.1 ps
+   * - idle against load, tree netlist without parasitics
+     -
+     - 15.3% (2.027 against 13.227 mW)
+     -
+
+In cts-13 the tree above and beside the gates still takes 1.465 of the
+2.027 mW idle (1,953 buffers), while the registers now take only 0.187 mW.
+Parasitics will add to the tree's share, so 15% is not yet in reach on a
+routed netlist; the trunk itself has to get cheaper.

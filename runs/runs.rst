@@ -442,3 +442,146 @@ say what each run decided.
      -
      -
      - closure.rst
+   * - cts-10
+     - b719021, place-8 database, own tree (e50d1ff), 2 to 4 threads
+     - clock tree and repair (404 hold buffers); clock check passes at SS and FF, estimated
+     - -21.4
+     - -0.140
+     - +10.0
+     -
+     -
+     -
+     -
+     - clock_own.rst
+   * - signoff-2
+     - b719021, route-5 finished without the ECO, -j 5
+     - whole sign-off run
+     - -19.8
+     - -0.314
+     - +3.0
+     -
+     - 1,688 (routing check), 76 drc markers
+     -
+     -
+     - closure.rst
+   * - synth-9
+     - b719021, flow 8e5b402 (AO221, AO33, OA33, AO32x1 kept out)
+     - synthesis
+     - +7.2
+     - 0.0
+     - -12.4
+     -
+     -
+     - 72,518
+     - 9,289
+     - closure.rst
+   * - place-9
+     - b719021, flow 8e5b402, 8 threads
+     - placement
+     - +1.6
+     - 0.0
+     -
+     - 0
+     -
+     - 76,710
+     - 10,742
+     - closure.rst
+   * - cts-11
+     - b719021, place-9 database, SRAM pins 30 ps ahead
+     - clock tree and repair (303 hold buffers)
+     - -8.6
+     -
+     - +10.7
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - route-6 global
+     - b719021, cts-11 database, 8 threads
+     - global routing, hold repair with delay cells (803 HB cells); setup repair stopped twice with GRT-0229 and GRT-0228
+     - -45.9
+     - -7.41
+     - +1.8
+     - 0
+     -
+     -
+     - 11,428
+     - closure.rst
+   * - route-6
+     - b719021, route-6's global routes, ROUTE_PASSES=2, 10 threads
+     - detailed route, first pass (67 min)
+     -
+     -
+     -
+     -
+     - 19,767 after the first pass
+     -
+     -
+     - closure.rst
+   * - synth-10
+     - 04c1815, 23 more clock gates
+     - synthesis
+     - +44.4
+     - 0.0
+     - -12.4
+     -
+     -
+     - 71,176
+     - 9,168
+     - closure.rst
+   * - place-10
+     - 04c1815, 6 threads
+     - placement
+     - +19.5
+     - 0.0
+     -
+     - 0
+     -
+     - 73,617
+     - 10,340
+     - closure.rst
+   * - cts-12
+     - 04c1815, place-10 database, flow tree
+     - clock tree and repair (250 hold buffers)
+     - -5.5
+     -
+     - +10.6
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - route-7 global
+     - 04c1815, cts-12 database, 6 threads
+     - global routing, hold repair with delay cells (779)
+     - -56.3
+     - -8.40
+     - +9.2
+     - 0
+     -
+     -
+     - 11,044
+     - closure.rst
+   * - cts-13
+     - 04c1815, place-10 database, own tree of e50d1ff, 3 threads
+     - clock tree and repair (465 hold buffers); insertion 355.3 ps at SS, estimated
+     - -13.4
+     -
+     - +10.0
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - cts-14
+     - 04c1815, place-10 database, own tree with ungated roots of 30 (e13be4b)
+     - clock tree and repair (349 hold buffers); clock check passes at SS and FF, estimated
+     - -2.7
+     -
+     - +10.1
+     -
+     -
+     -
+     -
+     - closure.rst
