@@ -640,9 +640,41 @@ rest of the tree is padded to an earlier target::
    * - idle against load, tree netlist without parasitics
      -
      - 15.3% (2.027 against 13.227 mW)
+     - 14.2% (1.842 against 12.967 mW)
+   * - after global routing (route-8 global): setup WNS / TNS
+     - -56.3 ps / 8.40 ns
      -
+     - -61.2 ps / 11.0 ns
+   * - hold cells, tree stage and global routes
+     - 250 + 779
+     -
+     - 349 + 178
+   * - utilization after global routing
+     - 61.18%
+     -
+     - 59.81%
 
-In cts-13 the tree above and beside the gates still takes 1.465 of the
-2.027 mW idle (1,953 buffers), while the registers now take only 0.187 mW.
-Parasitics will add to the tree's share, so 15% is not yet in reach on a
-routed netlist; the trunk itself has to get cheaper.
+The idle figures are the script's development figures (no parasitics), so
+they do not meet the target. In cts-14 the tree above and beside the gates
+still takes 1.285 of the 1.842 mW idle (1,742 buffers), and the registers
+0.185 mW. Parasitics will add to the tree's share, so the trunk has to get
+cheaper before a routed netlist can read 15%::
+
+    idle_power: idle  tree             1742    0.8302    0.3721    0.0830    1.2853
+    idle_power: PASS, idle 1.842 mW against load 12.967 mW, ratio 14.2% (limit 15%)
+
+The own tree halves the hold cells (527 against 1,029 with the flow tree on
+the same placement) and takes 1.4 points of utilization off, which is what
+the router needs. Setup on its global routes is worse, and again the loss is
+skew: the worst path launches at 321.8 ps and captures at 267.8 ps::
+
+    Startpoint: u_trial.u_eob_seq.run_u[28]$_DFF_P_
+                            321.83  321.83   clock network delay (propagated)
+                            267.83 1267.83   clock network delay (propagated)
+                                    -61.21   slack (VIOLATED)
+
+The 53 ps of register spread that passes the skew target is too much for
+the sequencer's cost paths. The next tree must balance the branches more
+tightly than its 20 ps padding stages allow, or place the spread where the
+paths need it, before the setup ECO on routed databases can close what is
+left.

@@ -585,3 +585,14 @@ say what each run decided.
      -
      -
      - closure.rst
+   * - route-8 global
+     - 04c1815, cts-14 database, 4 threads
+     - global routing, hold repair with delay cells (178)
+     - -61.2
+     - -11.0
+     - +10.0
+     - 0
+     -
+     -
+     - 10,679
+     - closure.rst
