@@ -57,7 +57,7 @@ on whole 10.8 um strap pitches.
 | clock insertion delay | <= 350 ps | 302.1 ps at SS, 206.5 ps at FF, latest sink from the clk pin (route-5's timing models, `make handoff`) | met |
 | clock skew | <= 80 ps | 135.4 ps at SS and 88.8 ps at FF from the earliest sink (SRAM pins 100 ps ahead) to the latest, same models; registers alone 60.9 ps at SS on route-4 (`make check-clock`) | missed on route-5 |
 | clock pin slew at TT | <= 60 ps | 93.6 ps on 12 registers of one gate clone leaf (signoff-2) | missed |
-| idle standard-cell power against full load | <= 15% | 25.8% on route-5's netlist with its SPEF, TT: idle 5.126 mW against load 19.869 mW (`make idle-power`); 9.6% on the current RTL's synthesized netlist without a tree (development figure) | missed |
+| idle standard-cell power against full load | <= 15% | 25.8% on route-5's netlist with its SPEF, TT: idle 5.126 mW against load 19.869 mW (`make idle-power`); the current RTL with the own tree reads 14.2% on its tree netlist without parasitics (cts-14, a development figure) | missed |
 | starting utilization | 54% | 53.7% at the floorplan, 62% routed | met |
 | static IR drop | <= 3% a rail | 1.03% (7.2 mV) at the workload's 64.8 mW (signoff-2) | met |
 | cells (planned 72,000, limit 108,000) | | 72,518 synthesized (synth of run-6), 79,411 routed nets on route-5 | within the limit |
@@ -122,10 +122,12 @@ Open:
 
 - Routing, drc and lvs: the detailed route is bounded at three passes
   (about four hours at this density), which leaves about 2,000 violations.
-  Run-6 (current flow, RTL of b719021) keeps AO221, AO33, OA33 and AO32x1
-  out of synthesis and repair, because they carried a third of route-5's
-  M1 and M2 faults; its first pass is the test. An unbounded route is worth
-  starting only under about 5,000 violations after the first pass.
+  Keeping AO221, AO33, OA33 and AO32x1 out (run-6) took the first pass from
+  22,380 to 19,767 violations, mostly M2 end-of-line faults; M3 spacing at
+  the supply via stacks did not move. An unbounded route is worth starting
+  only under about 5,000 after the first pass. The own tree's lower
+  utilization (59.8% against 62.6% after global routing) has not yet been
+  tried in the router.
 - Setup: -19.8 ps on route-5 needs the timing ECO on a routed database. A
   setup repair at SS on global routes stopped twice with GRT-0228/0229 (an
   edge usage of 65535) and is out of the flow.
@@ -134,14 +136,19 @@ Open:
 - Clock: the tree stage now builds the structure of design review C1
   (whole gates near the root on a trunk of our own, balancing delay below
   the gates, SRAM pins aimed 15 ps ahead of the earliest register,
-  runs/clock_own.rst). On place-8 (cts-10, placement estimates) it passes
-  the clock check at SS (62.0 ps skew, 332.8 ps insertion) and FF, but
-  leaves -21.4 ps of setup after its repair and more hold at FF than cts-9.
-  It has not reached a routed database. On route-5 the SRAM pins 100 ps
-  ahead broke the skew target, and one spread-out gate clone leaf misses
-  the clock slew limit (design review C2).
+  runs/clock_own.rst). On the current RTL's placement (cts-14, placement
+  estimates) it passes the clock check at SS (320.7 ps insertion, 53.1 ps
+  skew) and FF (220.0 ps, 32.3 ps), and with it global routing needs 527
+  hold cells instead of 1,029 and 1.4 points less utilization. But its
+  53 ps of register spread costs setup: -61.2 ps on its global routes
+  (route-8 global), mostly skew between launch and capture. It has not
+  reached a detailed route. On route-5 the SRAM pins 100 ps ahead broke the
+  skew target, and one spread-out gate clone leaf misses the clock slew
+  limit (design review C2); the own tree merges the clones.
 - Idle power: 25.8% on route-5. The gating of 04c1815 and the own trunk
-  together are the fix; neither has reached a routed database.
+  together read 14.2% without parasitics (cts-14), with 1.29 of the
+  1.84 mW idle still in the tree above and beside the gates, so a routed
+  netlist will read more: the trunk has to get cheaper.
 - Release 1.0 is not made (see Release).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
