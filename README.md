@@ -162,6 +162,12 @@ Open:
   after the clock tree (runs/clock_tree.rst), so that pass is left out.
 - `make signoff` has not run end to end from a clean checkout; with three
   detailed-route passes it takes about six hours.
+- CI now ends at global placement. `.ci/run` from a clean clone of commit
+  c8bbadf passed 6 of 6 steps at 4 cores on a loaded machine in about
+  33 minutes (synthesis 478 s, floorplan and global placement 1,082 s,
+  early sign-off 428 s, with the function checks alongside in 1,125 s).
+  The 20 minutes aimed at are not reached; global placement alone takes
+  about 15 minutes.
 
 ## Release
 
