@@ -678,3 +678,49 @@ the sequencer's cost paths. The next tree must balance the branches more
 tightly than its 20 ps padding stages allow, or place the spread where the
 paths need it, before the setup ECO on routed databases can close what is
 left.
+
+Where route-8 global's setup loss comes from
+--------------------------------------------
+
+Each register clock pin of route-8's global routes was traced up to its
+branch head (a gate or an ungated root) and timed at SS on the global
+routes, and again on the placement estimates of cts-14 (one thread
+each, runs/trials/skew_grt, whose summary is route8_global.txt). Over the 9,907 register and SRAM clock
+pins, arrivals run from 268.2 to 338.0 ps on the global routes, against
+267.5 to 320.7 ps estimated. The gated branches come 6.1 ps later on
+average (0.0 to 23.7 ps), the ungated roots 3.9 ps. The latest at global
+route are the trial buffer's entry and SRAM pin gates at the east edge,
+17 to 24 ps later than estimated, so the tree stage's estimate of the long
+trunk wires is short there.
+
+Inside a branch the spread is small for the 121 branches under 100
+registers (median 4.3 ps) and large for the 31 larger ones (median
+12.2 ps, up to 31.2 ps under the sequencer's state gate). The worst path
+runs between two such branches::
+
+    launch  clk 10.5, root 23.3, spines 43.8 + 29.8, tap 24.3, gate 24.1,
+            three padding stages 66.3, subtree 44.0 + 50.6  ->  321.8 ps (late)
+    capture clk 7.5, root 20.3, spines 44.6 + 29.8, tap 24.5, gate 27.2,
+            one padding stage 20.4, subtree 27.0 + 25.4 + 36.4  ->  267.8 ps (early)
+    clock reconvergence pessimism 6.1 ps
+
+The subtree's first buffer under the state gate is a BUFx8 that drives
+16 loads (55.9 fF) at 88 ps of slew, and the leaf buffer after it takes
+50.6 ps. The two paths share only the clock pin and the root buffer, so
+the 5% derates count on almost all of the roughly 300 ps of insertion:
+the same pin reads 321.8 ps late and 275.8 ps early. With this structure
+every path between branches pays about 30 ps of derate before any skew,
+and the lever is a shorter tree below the gates, which also needs fewer
+padding stages to balance.
+
+A trial tree on the same placement (cts-15, runs/trials/cts_15) rooted
+each subtree below a gate on a BUFx16f and built it from BUFx8 to BUFx16f
+instead of BUFx4 to BUFx12f. Before balancing, the latest registers came at
+302.4 ps instead of 312.4 ps, and the balance target fell from 301.2 to
+290.6 ps. But the final spread did not close (279.1 to 311.8 ps over the
+branches, against 282.5 to 320.7 ps), the clock check's skew at SS read
+55.0 ps (53.1 ps in cts-14), and setup after the stage's repair was
+-22.5 ps against -2.7 ps. Stronger leaf buffers alone do not shorten the
+tree where it matters: the trunk to the taps takes about 130 ps of every
+path, and the large branches keep their internal spread. The trial is not
+in the flow.

@@ -596,3 +596,14 @@ say what each run decided.
      -
      - 10,679
      - closure.rst
+   * - cts-15
+     - 04c1815, place-10 database, trial: subtrees below the gates rooted on BUFx16f with BUFx8 to BUFx16f (runs/trials/cts_15), 3 threads
+     - clock tree and repair; clock check passes at SS (311.8 ps, 55.0 ps skew) and FF, estimated; not taken into the flow
+     - -22.5
+     -
+     - +10.1
+     -
+     -
+     -
+     -
+     - closure.rst
