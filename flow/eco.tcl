@@ -75,10 +75,84 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Pin swaps, gate clones and buffer removal change nets without changing a
 # cell's master or place, so the step below would miss them. They are left out.
+# Rebuffering is left out of the setup step too: on route-8's routed database
+# it stopped with RSZ-0074 (a tree from global routes that reached one of a
+# net's two pins), so the setup step sizes cells and swaps their Vt only.
 global_route -start_incremental
 if {$step eq "setup"} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_buffering
 } else {
+  # SLEW AT EVERY CORNER
+  # On route-8's extraction, one BUFx10 driving 81 pins missed the slew limit
+  # at FF by 11 ps (signoff-3), where global routing had estimated it within
+  # its margin. Each driver of a pin over a limit at SS or FF is sized up to
+  # the next drive of its own family and Vt. Buffering is not used here: it
+  # needs a tree from global routes, which RSZ-0074 showed to be unreliable
+  # on a routed database.
+  proc drive_strength {name} {
+    if {![regexp {^[A-Z0-9]+x(p?)([0-9]+)(p([0-9]+))?f?_} $name -> point whole - fraction]} {
+      return -1
+    }
+    if {$point eq "p"} {
+      return [expr "0.$whole"]
+    }
+    return [expr {$fraction eq "" ? double($whole) : double("$whole.$fraction")}]
+  }
+  # A driver is sized up one drive at a time, for up to four rounds.
+  for {set round 1} {$round <= 4} {incr round} {
+    with_output_to_variable slew_report {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    foreach line [split $slew_report \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] [list $cell [get_property $cell ref_name]]
+      }
+    }
+    set upsized 0
+    dict for {cell_name entry} $drivers {
+      lassign $entry cell master
+      if {![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> family vt]} {
+        continue
+      }
+      set strength [drive_strength $master]
+      set choice ""
+      set choice_strength 1e9
+      foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+        set name [get_name $lib_cell]
+        set candidate [drive_strength $name]
+        if {$candidate <= $strength || $candidate >= $choice_strength} {
+          continue
+        }
+        set barred 0
+        foreach pattern $dont_use_cells {
+          if {[string match $pattern "library/$name"]} {
+            set barred 1
+          }
+        }
+        if {!$barred} {
+          set choice $name
+          set choice_strength $candidate
+        }
+      }
+      if {$choice ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$choice] 0]
+        puts "ECO slew: $cell_name $master -> $choice"
+        incr upsized
+      }
+    }
+    puts "ECO slew round $round: [dict size $drivers] drivers of pins over the slew limit, $upsized sized up"
+    if {$upsized == 0} {
+      break
+    }
+  }
   repair_timing -hold -hold_margin $hold_margin
 }
 
