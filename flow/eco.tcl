@@ -199,8 +199,10 @@ global_connect
 
 # DETAILED ROUTE
 # The routed database may still hold violations from its bounded route, and
-# the router works on all of them, so the ECO's route is bounded too.
-set eco_route_passes 3
+# the router works on all of them, so the ECO's route is bounded too. Its
+# first pass covers the whole die again: on route-8 it had done a tenth in
+# 14 minutes at 6 threads. ECO_ROUTE_PASSES sets another bound.
+set eco_route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) - 1 : 2}]
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $pnr_dir/reports/5_eco_${step}_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 }
