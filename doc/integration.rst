@@ -3,11 +3,12 @@ Siping-RDOQ integration notes
 
 The macro ``rdoq`` is placed eight times in a column of the encoder core, one
 copy per tile column. These notes give what the core needs to place, power,
-clock and time the column. The figures come from route-5, the best routed
-database so far, through ``make handoff`` (the views) and the sign-off run
-signoff-2 (timing, power and drop). Route-5 is not signed off: its routing
-still has rule violations and shorts (see the README), so every figure below
-is a development figure until a signed-off database replaces it.
+clock and time the column. The figures come from route-8, the database of
+release 1.0, through ``make handoff`` (the views, from a clean checkout of
+commit 3006d5f) and the sign-off run signoff-3 (timing, power and drop).
+Route-8 is not signed off: its routing still has rule violations and shorts,
+and setup misses at SS (see the README), so every figure below is a
+development figure until a signed-off database replaces it.
 
 Placement
 ---------
@@ -65,15 +66,15 @@ past each multiple of 10.8 um, from the die's lower left corner.
 - M8 runs east to west, 12 VDD and 12 VSS straps over the full width.
 
 The core's own M8 and M9 grid must use the same pitch and offsets. A copy
-draws 64.8 mW at TT on the workload bench run (signoff-2), of which the SRAMs'
-stated figures are 44.9 mW. Static drop inside the macro, fed at its M9
-pins as ideal supplies, is 1.03% (7.2 mV, on VSS) at that power, which leaves
-1.97% of a 3% rail budget for the core's grid and bumps.
+draws 59.9 mW at TT on the workload bench run (signoff-3), with the SRAMs at
+their stated figures. Static drop inside the macro, fed at its M9 pins as
+ideal supplies, is 1.03% (7.2 mV, on VSS) at that power, which leaves 1.97%
+of a 3% rail budget for the core's grid and bumps.
 
-Idle power (no valid input) was 25.9% of full load on route-4, against the
-specification's 15%. The RTL now gates 529 more registers, which took the
-ratio on the synthesized netlist with ideal clocks from 19.0% to 9.6%. No
-routed database has that RTL yet, so the routed figure is not known.
+Idle power (no valid input) of the standard cells is 14.7% of full load on
+route-8's netlist with its SPEF at TT (``make idle-power``): 2.204 mW idle
+against 14.981 mW on the workload, within the specification's 15%. The
+SRAMs add 16.9 mW in both windows by the figures that their models state.
 
 Clock
 -----
@@ -83,7 +84,7 @@ beside the pin. The core must deliver ``clk`` to all eight copies with equal
 arrival, because every port budget counts from the mean clock arrival at the
 macro's registers.
 
-.. list-table:: Insertion delay from the clk pin, route-5, with the 5% derate
+.. list-table:: Insertion delay from the clk pin, route-8's timing models (``make check-liberty``), with the 5% derate
    :header-rows: 1
 
    * - corner
@@ -91,21 +92,22 @@ macro's registers.
      - latest sink
      - mean at the registers
    * - SS
-     - 166.7 ps
-     - 302.1 ps
-     - 271.1 ps
+     - 208.0 ps
+     - 319.9 ps
+     - 275.6 ps
    * - FF
-     - 117.7 ps
-     - 206.5 ps
-     - 177.7 ps
+     - 152.4 ps
+     - 218.1 ps
+     - 179.4 ps
 
 A difference ``d`` between the clock arrivals at two adjacent copies' pins
 shifts every report hop between them by ``d``. Every output leaves with at
-least 37 ps of hold margin at FF beyond its minimum budget (signoff-2), so
-the core should hold the spread between adjacent copies well under that.
-For setup, a report hop from the latest clock-to-output of the lower copy
-(636.6 ps at SS) to the largest setup time of the upper one (84.5 ps) takes
-721 ps of the 970 ps that the uncertainty leaves.
+least 28.2 ps of hold margin at FF beyond its minimum budget (route-8, with
+its SPEF; ``trial_out_data``), so the core should hold the spread between
+adjacent copies well under that. For setup, a report hop from the latest
+clock-to-output of the lower copy (667.8 ps at SS, ``report_out_valid``) to
+the largest setup time of the upper one (36.9 ps, ``report_in_valid``) takes
+705 ps of the 970 ps that the uncertainty leaves.
 
 Budgets
 -------
@@ -137,9 +139,10 @@ Scan and reset
 --------------
 
 The macro has eight chains from ``scan_in[i]`` to ``scan_out[i]``. Every
-link is an inverting scan flop, so a chain of odd length inverts. On route-5
-chain 0 has 1,237 flops and chains 1 to 7 have 1,238 each, so chain 0
-returns the inverse of its input and the others the input itself. The chains
+link is an inverting scan flop, so a chain of odd length inverts. On route-8
+chains 0, 2 and 5 have 1,237 flops and return the inverse of their input,
+and chains 1, 3, 4, 6 and 7 have 1,238 and return the input itself (``make
+scan-shift``). The chains
 are stitched after placement, so their lengths change with each netlist. The
 manifest's netlist is the reference.
 
@@ -183,7 +186,8 @@ The timing model writer leaves out the constraints' derates, so the flow adds
 the derated minus the nominal worst path to every arc. The models must not be
 derated again at the top. ``make check-liberty`` compares every port arc and
 the clock latency of each model with the routed macro at the same corner and
-fails on a difference over 10 ps. On route-5 the largest is 1.8 ps at SS.
+fails on a difference over 10 ps. On route-8 the largest is 1.9 ps at SS,
+1.4 ps at TT and 1.0 ps at FF.
 
 What rests on estimates
 -----------------------
@@ -191,7 +195,7 @@ What rests on estimates
 - The SRAMs have only a typical timing view, derated by 10%, so the SS and FF
   models and every path through an SRAM are estimates.
 - Clock-to-output arcs give the latest arrival. The earliest can be up to
-  186 ps sooner at SS (``level_out_valid``), so the models do not show output
+  232 ps sooner at SS (``level_out_valid``), so the models do not show output
   hold at the top.
 - Input arcs assume a sharp edge at the pin, and the derate added to the
   clock-to-output tables was measured at a 5 fF load.

@@ -724,3 +724,162 @@ branches, against 282.5 to 320.7 ps), the clock check's skew at SS read
 tree where it matters: the trunk to the taps takes about 130 ps of every
 path, and the large branches keep their internal spread. The trial is not
 in the flow.
+
+Route-8: the own tree and the gated RTL through the detailed router
+-------------------------------------------------------------------
+
+Route-8 took route-8 global (the gated RTL of commit 04c1815, place-10,
+the own tree of cts-14, 59.81% utilization after global routing) through
+the flow's detailed route of commit 3006d5f, bounded at three passes, at
+12 threads. It took 2 h 21 min (28.7 GB at peak), against 3 h 47 min for
+route-5, and left 1,300 violations, no antenna faults and no unrouted net::
+
+    pass           route-5   route-6   route-8   route-8 time
+    first           22,380    19,767    19,632   38 min
+    second           3,357         -     2,219   58 min
+    third            2,169         -     1,300   41 min
+
+The first pass is no better than route-6's, so the lower utilization did
+not cut the pin-access faults on M2 (4,380 end-of-line keep-out and 1,080
+shorts, against 4,647 and 1,170) or the M3 spacing at the supply stacks
+(1,145 against 1,521). But the router repairs them faster: the second pass
+ended at route-5's third-pass count, and the third at 60% of it. What is
+left after the third pass::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0     41      0     24      0      4      0
+    EOL                  0     52     14      0     24      0      0      0      0
+    Metal Spacing       32     21    199      0     79      0     17      0      0
+    Recheck              6    173    107      0     10      0      0      0      0
+    Short                0     24      1      0     26      0      2      0      1
+    eolKeepOut           0    282     61      0     94      0      3      0      3
+
+The map below draws the third pass's report over place-10's cells (``make
+drc-map``): supply in red, SRAM edges in orange, cell pins in blue, signal
+wires in black. Most of what is left lies in the north-west quarter, over
+the register file, where the adaptation unit's operand nets fan in::
+
+    violations 1300
+    supply    244  M2 3 M3 190 M4 42 M5 9
+    sram        2  M4 2
+    cell       12  M2 12
+    signal   1042  M1 38 M2 537 M3 192 M4 189 M5 13 M6 4 V3 41 V4 24 V5 4
+
+.. image:: ../doc/images/route8_violations.png
+
+Of the M1 and M2 faults charged to cells, AO222x2 and OA222x2 now lead
+(0.56 and 0.29 a cell at most, against 0.1 or less for the rest), as
+AO221x1 did in route-4. Keeping them out is the next synthesis change to
+judge by the first pass.
+
+Signoff-3 on route-8
+--------------------
+
+Route-8 was finished as it is (fill, final views and the SPEF, 8 threads,
+3 minutes) and judged by ``signoff run signoff/rdoq.toml --record -j 7``
+from a clean worktree of commit 3006d5f, with synth-10's netlist, in 42
+minutes::
+
+    SIGNOFF FAIL rdoq (not signed off): 20 passed; failed: rtl, electrical; open: routing, drc, lvs, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-2 (route-5)
+     - signoff-3 (route-8)
+   * - routing
+     - 1,688 violations, 147 shorts
+     - 913 violations, 54 shorts
+   * - drc
+     - 76 markers in six rules
+     - 47 markers in five rules
+   * - lvs
+     - 97 shorts
+     - 32 shorts
+   * - setup at SS, func
+     - -19.8 ps, 67 endpoints, 0.314 ns
+     - -83.6 ps, 195 endpoints, 3.743 ns
+   * - hold at FF
+     - +3.0 ps
+     - -3.3 ps, one endpoint (``scan_in[7]`` into a scan input)
+   * - clock pin slew at TT
+     - 12 pins, worst 93.6 ps
+     - 2 pins, worst 60.7 ps
+   * - electrical (slew at FF)
+     - passed
+     - 22 pins, worst 331.4 ps against 320 ps
+   * - rtl
+     - ``replaying[0]`` differs
+     - passes; it fails only because the open-items list still named it
+   * - power at TT, workload run
+     - 64.8 mW
+     - 59.9 mW
+   * - static IR drop
+     - 1.03%
+     - 1.03% (7.2 mV on VSS)
+
+``lock`` reads not applicable because the run stood in a worktree outside
+the project folder, where the specification's limits are not found beside
+it; the function checks of this RTL passed lock in r8.function.
+
+The router's own count was 1,300 and the sign-off's is 913: the sign-off
+reads the filled GDS with its own rules. Routing, drc and lvs fell by 46%,
+38% and 67% from route-5, and the clock slew nearly passes: the gate clone whose leaf broke it on
+route-5 is merged in the own tree. Setup is the price of that
+tree: the paths between branches pay about 30 ps of derate and up to 40 ps
+of skew (above). The electrical miss is one BUFx10 in the replay unit that
+drives 81 pins; global routing estimated it inside its 20% margin, and the
+extraction at FF puts it 11 ps over.
+
+The ECO on route-8
+------------------
+
+The flow's ECO (``make eco``) was then started on route-8's routed
+database. Its setup step first stopped with RSZ-0074 in the resizer's
+rebuffering (a tree from global routes that reached one of a net's two
+pins). Without rebuffering (commit 6609051), sizing and Vt swaps at SS took
+setup on the step's own extraction, which matches signoff-3's, from
+-83.6 ps (273 endpoints in the flow mode, 3.74 ns) to +2.0 ps, with 295
+cells resized and 729 nets to route again::
+
+        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -83.599 |    -1173.1 |    -3743.3 |    273 | u_adapt.write_word\[34\]$_DFF_P_/D
+     final |       0 |     295 |        0 |      0 |     0 |    +0.0% |    1.986 |        0.0 |        0.0 |     10 | u_trial.g_lane\[0\].u_lane.rate_b\[13\]$_DFF_P_/D
+
+That figure is before the nets are routed again. The router's first pass
+on the routed database covers the whole die again: at 6 threads beside the
+sign-off run it had done a tenth in 14 minutes, so the step was stopped and
+restarted with one pass (``ECO_ROUTE_PASSES=1``, commit 50bba9f) at 8
+threads. The hold step now also sizes up the drivers of pins over the slew
+limit at SS or FF; on route-8's final database it took the BUFx10 to a
+BUFx24 in three rounds and left no pin over.
+
+With one pass, the router on the ECO's database reported no violation
+for the first fifth of the pass and then 858,964 at 30% and 40% of the
+pass, 27 minutes in, against route-8's 1,300. Such a count means that the
+pass is routing most of the design anew rather than the 729 nets, so the
+step was stopped; no ECO database exists. Why the router's pass on a
+routed database behaves this way (the guides of the untouched nets after
+the incremental global route, or the resized cells' pins against the kept
+wires) is not yet known, and is the first thing to settle before the ECO
+can close setup, hold and slew on a routed database.
+
+Idle power on route-8
+---------------------
+
+``make idle-power`` on route-8's final netlist with its SPEF, at TT, gives
+14.7%, within the 15% target (route-5: 25.8%)::
+
+    idle_power: load  tree             1742    3.5761    2.2591    0.0699    5.9051
+    idle_power: idle  tree             1742    0.8632    0.6862    0.0830    1.6324
+    idle_power: idle  gates             147    0.0919    0.0000    0.0072    0.0991
+    idle_power: idle  sequential       9901    0.1514    0.0000    0.0343    0.1857
+    idle_power: idle  combinational  170688    0.0000    0.0000    0.2870    0.2870
+    idle_power: PASS, idle 2.204 mW against load 14.981 mW, ratio 14.7% (limit 15%)
+
+The tree netlist without parasitics (cts-14) read 14.2%; the routed wires
+add 0.35 mW to the idle tree (1.632 against 1.285 mW) and about as much,
+in proportion, to the load. The tree above and beside the gates is still
+three quarters of the idle power, so the margin is small: a change that
+adds tree buffers ahead of the gates has to be judged by this figure again.
+The row is off signoff/pending.

@@ -607,3 +607,25 @@ say what each run decided.
      -
      -
      - closure.rst
+   * - route-8
+     - 04c1815, route-8's global routes, flow 3006d5f, passes bounded at three, 12 threads
+     - detailed route (2 h 21 min, 28.7 GB)
+     -
+     -
+     -
+     -
+     - 1,300 (19,632 and 2,219 after the first two passes)
+     -
+     -
+     - closure.rst
+   * - signoff-3
+     - 04c1815, route-8 finished without the ECO, -j 7
+     - whole sign-off run (42 minutes)
+     - -83.6
+     - -3.743
+     - -3.3
+     -
+     - 913 (routing check), 47 drc markers
+     - 76,374
+     - 10,565
+     - closure.rst

@@ -11,17 +11,16 @@ on a report chain. Eight copies stand in a column, one per tile column of
 4K60 10-bit 4:2:0. doc/integration.rst gives what the encoder core needs to
 place, power, clock and time that column.
 
-![Routed and filled rdoq (run route-5): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
+![Routed and filled rdoq (run route-8): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
 
 The design has one lane (`LANES = 1`, chosen from the first synthesis),
 about 72,000 standard cells after synthesis and six SRAM macros on a
-207.36 x 129.6 um die. **It is not signed off.** The best routed database is
-route-5: the RTL of commit b719021, the flow of commit a7b1683, three bounded
-detailed-route passes (2,169 router violations left), finished without the
-timing ECO and judged by the whole sign-off run signoff-2. Unless a row says
-otherwise, the figures below are signoff-2's, and runs/closure.rst records
-the runs behind them. The RTL and flow have moved on since route-5 (below);
-no database of the current RTL has been routed yet.
+207.36 x 129.6 um die. **It is not signed off.** Release 1.0 (see Release)
+is route-8: the RTL of commit 04c1815, the flow of commit 3006d5f, the own
+clock tree, three bounded detailed-route passes (1,300 router violations
+left), finished without the timing ECO and judged by the whole sign-off run
+signoff-3. Unless a row says otherwise, the figures below are signoff-3's,
+and runs/closure.rst records the runs behind them.
 
 ## RTL
 
@@ -37,12 +36,13 @@ from a report in its commit.
   them behind enables, and the idle ratio on the synthesized netlist with
   ideal clocks fell from 19.0% to 9.6%. The same commit drops the two
   constant bits of the trial buffer's `replay_last`, which signoff-2's rtl
-  check flagged.
+  check flagged; signoff-3's rtl check of route-8 finds no difference.
 
 No cycle moved at the ports in either change: all twelve bench runs trace
 the same port values cycle for cycle. Sign-off's lock, design, bench,
 coverage and mutants checks pass on the current RTL and bench (run
-r8.function, 27 of 30 mutants caught and 19 of 20 in control logic). The die
+r8.function; signoff-3 again: 27 of 30 mutants caught and 19 of 20 in
+control logic). The die
 is 207.36 x 129.6 um, 26,874 um2, which the 54% starting utilization gives
 on whole 10.8 um strap pitches.
 
@@ -50,17 +50,18 @@ on whole 10.8 um strap pitches.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -19.8 ps in func, 67 endpoints, 0.314 ns in all (signoff-2, route-5 without the ECO); shift met, with `scan_en` now timed | missed |
-| hold at SS and FF | slack >= 0 | +3.0 ps, both modes (signoff-2) | met |
-| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-2; every bench run also passes on route-5's netlist) | met |
-| SLVT share of cells | <= 28% | 25.7% of 78,955 cells (`make check-cells`, route-4); not measured on route-5 | met on route-4 |
-| clock insertion delay | <= 350 ps | 302.1 ps at SS, 206.5 ps at FF, latest sink from the clk pin (route-5's timing models, `make handoff`) | met |
-| clock skew | <= 80 ps | 135.4 ps at SS and 88.8 ps at FF from the earliest sink (SRAM pins 100 ps ahead) to the latest, same models; registers alone 60.9 ps at SS on route-4 (`make check-clock`) | missed on route-5 |
-| clock pin slew at TT | <= 60 ps | 93.6 ps on 12 registers of one gate clone leaf (signoff-2) | missed |
-| idle standard-cell power against full load | <= 15% | 25.8% on route-5's netlist with its SPEF, TT: idle 5.126 mW against load 19.869 mW (`make idle-power`); the current RTL with the own tree reads 14.2% on its tree netlist without parasitics (cts-14, a development figure) | missed |
-| starting utilization | 54% | 53.7% at the floorplan, 62% routed | met |
-| static IR drop | <= 3% a rail | 1.03% (7.2 mV) at the workload's 64.8 mW (signoff-2) | met |
-| cells (planned 72,000, limit 108,000) | | 72,518 synthesized (synth of run-6), 79,411 routed nets on route-5 | within the limit |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -83.6 ps in func, 195 endpoints, 3.743 ns in all (signoff-3, route-8 without the ECO); shift met. The ECO's sizing took it to +2.0 ps on its extraction before routing again (runs/closure.rst, The ECO on route-8) | missed |
+| hold at SS and FF | slack >= 0 | -3.3 ps at FF on one endpoint, from `scan_in[7]` (signoff-3) | missed |
+| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-3; every bench run also passes on route-8's netlist, gatesim) | met |
+| SLVT share of cells | <= 28% | 24.4% of 76,374 cells (`make check-cells`, route-8) | met |
+| clock insertion delay | <= 350 ps | 334.9 ps at SS, 225.2 ps at FF, latest register from the clk pin (`make check-clock`, route-8) | met |
+| clock skew | <= 80 ps | 81.7 ps at SS (253.2 to 334.9 ps, SRAM pins included) and 43.9 ps at FF (`make check-clock`, route-8) | missed at SS |
+| clock pin slew at TT | <= 60 ps | 60.7 ps on 2 registers (signoff-3) | missed |
+| slew at SS and FF | <= 320 ps | 331.4 ps at FF on 22 loads of one BUFx10 (signoff-3) | missed |
+| idle standard-cell power against full load | <= 15% | 14.7% on route-8's netlist with its SPEF, TT: idle 2.204 mW against load 14.981 mW, of which the tree 1.632 mW idle (`make idle-power`) | met |
+| starting utilization | 54% | 53.7% at the floorplan, 59.8% after global routing (route-8 global) | met |
+| static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 59.9 mW (signoff-3) | met |
+| cells (planned 72,000, limit 108,000) | | 70,432 synthesized (signoff-3's count of synth-10), 76,374 in route-8's final database without taps and fill (`make check-cells`) | within the limit |
 | outline | height whole 10.8 um pitches, width 1.6 times | 129.6 um = 12 pitches, 207.36 um | met |
 
 The planned size was first estimated at 54,000 cells, before any synthesis;
@@ -70,26 +71,30 @@ timing.
 
 ## Sign-off
 
-signoff-2 (`signoff run signoff/rdoq.toml -D pnr=... -j 5 --record`,
-74 minutes) judged route-5's routed, filled GDS in the func and shift modes
-at SS, TT and FF, with the RTL and bench of commit b719021:
+signoff-3 (`signoff run signoff/rdoq.toml --record -j 7`, 42 minutes, from
+a clean worktree of commit 3006d5f) judged route-8's routed, filled GDS in
+the func and shift modes at SS, TT and FF, with the RTL and bench of commit
+04c1815:
 
-    SIGNOFF FAIL rdoq (not signed off): 21 passed; failed: rtl, clocks, electrical; open: routing, drc, lvs, slack
+    SIGNOFF FAIL rdoq (not signed off): 20 passed; failed: rtl, electrical; open: routing, drc, lvs, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 | check | result |
 | --- | --- |
-| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught |
+| design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught |
+| lock | not applicable in that run, which stood in a worktree outside the project folder; it passes from the project folder (r8.function) |
 | gatesim, equiv, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared) |
-| rtl | fail: `replaying[0]` of the trial buffer differs from start states that reset never reaches, because synthesis tied two constant bits of `replay_last`; the RTL no longer has them (04c1815) |
+| rtl | every register and output matches the RTL; it failed only because the open-items list still named it, and that row is gone |
 | placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, goals | pass |
-| routing | 1,688 rule violations, 147 of them shorts; no opens |
-| drc | 76 markers in six M4 to V5 rules on 55 of 273 windows, where the router left violations |
-| lvs | 97 shorts, no opens |
-| slack | setup -19.8 ps in func at SS; hold met |
-| clocks | clock pin slew 93.6 ps at TT on 12 registers of one gate clone leaf (limit 60); port skew met |
-| electrical | passed; it failed only because the open-items list still named it, and that row is gone |
+| routing | 913 rule violations, 54 of them shorts; no opens |
+| drc | 47 markers in five M4 to V5 rules on 55 of 273 windows, where the router left violations |
+| lvs | 32 shorts, no opens |
+| slack | setup -83.6 ps in func at SS; hold -3.3 ps at FF on one scan input path |
+| clocks | clock pin slew 60.7 ps at TT on 2 registers (limit 60); port skew met |
+| electrical | 22 loads of one BUFx10 at 331.4 ps of slew at FF (limit 320) |
 
-The misses stand in signoff/pending with their figures.
+The misses stand in signoff/pending with their figures. signoff-2 on
+route-5 (the previous RTL) had 1,688 routing violations, 76 drc markers,
+97 lvs shorts and -19.8 ps of setup; runs/closure.rst compares the two.
 
 ## What is closed and what is open
 
@@ -101,55 +106,56 @@ Closed:
 - The bit-exact reference model (model/) and its self-checks.
 - The full RTL (rtl/) at one lane, with the gating change of 04c1815.
 - The self-checking testbench (tb/): twelve runs pass on the RTL and on
-  route-5's netlist, and the four-state check in Icarus (`make xcheck`)
-  passes. The report run holds its cycle count under a fixed stall pattern
-  (10,819 cycles), which catches the back pipeline's stall mutant.
-- Sign-off's function checks on the current RTL (r8.function). CI runs
-  them with lock.
+  route-8's netlist (gatesim), and the four-state check in Icarus (`make
+  xcheck`) passes. The report run holds its cycle count under a fixed stall
+  pattern (10,819 cycles), which catches the back pipeline's stall mutant.
+- Sign-off's function checks on the current RTL (r8.function, signoff-3).
+  CI runs them with lock.
+- The rtl check: route-8's registers and outputs match the RTL.
+- Idle power: 14.7% of full load on route-8's routed netlist with its SPEF
+  (`make idle-power`, limit 15%), from 25.8% on route-5. The RTL gating of
+  04c1815 and the own tree of design review C1 made the difference; the
+  tree above and beside the gates still takes 1.63 of the 2.20 mW idle.
 - The shift mode times `scan_en` as a west input into every scan flop and
-  gate test enable (1.876 ns of setup slack at SS on route-5). The flow
-  mode's multicycle of five assumes the shift clock, which the shift mode
-  checks.
+  gate test enable. The flow mode's multicycle of five assumes the shift
+  clock, which the shift mode checks.
 - The flow from synthesis to GDS as the project's own stages (flow/), and
   the hand-off views (`make handoff`: LEF, Liberty at SS, TT and FF,
-  netlists, SPEF, SDC of each mode, manifest), with the Liberty check
-  (every port arc within 10 ps of the routed macro, largest 1.8 ps on
-  route-5) and the stacking check, each seen to fail on a bad copy.
-- Whole sign-off runs on routed GDS: signoff-1 (route-4) and signoff-2
-  (route-5).
+  netlists, SPEF, SDC of each mode, manifest), built from route-8 by a clean
+  checkout of commit 3006d5f. The Liberty check passes at all three corners
+  (every port arc and the clock latency within 10 ps of the routed macro,
+  largest 1.9 ps at SS) and the stacking check passes; each was seen to
+  fail on a bad copy (on route-5's views).
+- The scan shift simulation on route-8's netlist: 8 chains, 9,901 flops
+  (`make scan-shift`).
+- Whole sign-off runs on routed GDS: signoff-1 (route-4), signoff-2
+  (route-5) and signoff-3 (route-8).
 
 Open:
 
-- Routing, drc and lvs: the detailed route is bounded at three passes
-  (about four hours at this density), which leaves about 2,000 violations.
-  Keeping AO221, AO33, OA33 and AO32x1 out (run-6) took the first pass from
-  22,380 to 19,767 violations, mostly M2 end-of-line faults; M3 spacing at
-  the supply via stacks did not move. An unbounded route is worth starting
-  only under about 5,000 after the first pass. The own tree's lower
-  utilization (59.8% against 62.6% after global routing) has not yet been
-  tried in the router.
-- Setup: -19.8 ps on route-5 needs the timing ECO on a routed database. A
-  setup repair at SS on global routes stopped twice with GRT-0228/0229 (an
-  edge usage of 65535) and is out of the flow.
-- Hold: the kit's delay cells are now used for hold, which cut run-6's hold
-  buffers to 1,106 at the 30 ps SRAM lead, against 1,760 on route-4.
-- Clock: the tree stage now builds the structure of design review C1
-  (whole gates near the root on a trunk of our own, balancing delay below
-  the gates, SRAM pins aimed 15 ps ahead of the earliest register,
-  runs/clock_own.rst). On the current RTL's placement (cts-14, placement
-  estimates) it passes the clock check at SS (320.7 ps insertion, 53.1 ps
-  skew) and FF (220.0 ps, 32.3 ps), and with it global routing needs 527
-  hold cells instead of 1,029 and 1.4 points less utilization. But its
-  53 ps of register spread costs setup: -61.2 ps on its global routes
-  (route-8 global), mostly skew between launch and capture. It has not
-  reached a detailed route. On route-5 the SRAM pins 100 ps ahead broke the
-  skew target, and one spread-out gate clone leaf misses the clock slew
-  limit (design review C2); the own tree merges the clones.
-- Idle power: 25.8% on route-5. The gating of 04c1815 and the own trunk
-  together read 14.2% without parasitics (cts-14), with 1.29 of the
-  1.84 mW idle still in the tree above and beside the gates, so a routed
-  netlist will read more: the trunk has to get cheaper.
-- Release 1.0 is not made (see Release).
+- Routing, drc and lvs: the detailed route is bounded at three passes. With
+  the own tree and the gated RTL (route-8) the three passes took 2 h 21 min
+  at 12 threads, against 3 h 47 min for route-5, and left 1,300 router
+  violations (route-5: 2,169); the sign-off counts 913, with 54 shorts, 47
+  drc markers and 32 lvs shorts. The first pass still leaves about 19,600,
+  mostly M2 end-of-line faults at cell pins and M3 spacing at the supply
+  via stacks, and the rest lie mostly over the register file. An unbounded
+  route of route-8's kind has not been run; with the second pass at 58
+  minutes and the third at 41 it is now within reach of a session.
+- Setup: -83.6 ps on route-8. The own tree's paths between branches share
+  only the root, so the 5% derates count on about 300 ps of insertion, and
+  the largest branches spread by up to 31 ps inside. A trial with stronger
+  subtree buffers (cts-15) did not help. The ECO's sizing reaches +2.0 ps on
+  route-8's extraction before rerouting; its detailed route on the routed
+  database (a whole-die pass) has not finished in a session yet.
+- Hold: -3.3 ps at FF from `scan_in[7]`, which the ECO's hold step repairs;
+  not yet run to the end.
+- Slew: one BUFx10 with 81 loads is 11 ps over at FF; the ECO's hold step
+  sizes it up (BUFx24, tried on route-8's final database).
+- Clock: skew at SS is 81.7 ps against 80 (SRAM pin 253.2 ps, latest
+  register 334.9 ps), and two register clock pins are 0.7 ps over the TT
+  slew limit.
+- Release 1.0 is not signed off (see Release).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
 - Surviving mutants: two are equivalent (the reset of the context unit's
@@ -159,23 +165,43 @@ Open:
   pipeline's clock gate enable held open. Only a power figure could show
   them, and the sign-off does not let a bench look inside the design.
 - The resizer stops with a vector index out of range in a second setup pass
-  after the clock tree (runs/clock_tree.rst), so that pass is left out.
-- `make signoff` has not run end to end from a clean checkout; with three
-  detailed-route passes it takes about six hours.
-- CI now ends at global placement. `.ci/run` from a clean clone of commit
+  after the clock tree (runs/clock_tree.rst), so that pass is left out; its
+  rebuffering on a routed database stops with RSZ-0074, so the ECO sizes
+  only.
+- `make signoff` has not run end to end from a clean checkout. Route-8's
+  stages ran one by one: the tree 25 minutes at 3 threads, global routing
+  28 minutes at 4, detailed routing 2 h 21 min at 12, finishing 3 minutes
+  and sign-off 42 minutes at 7, after synthesis and placement (about
+  26 minutes to global placement in CI, plus the placement repairs). The
+  ECO's whole-die routing pass comes on top, so the five hours are not yet
+  shown.
+- CI ends at global placement. `.ci/run` from a clean clone of commit
   c8bbadf passed 6 of 6 steps at 4 cores on a loaded machine in about
   33 minutes (synthesis 478 s, floorplan and global placement 1,082 s,
   early sign-off 428 s, with the function checks alongside in 1,125 s).
   The 20 minutes aimed at are not reached; global placement alone takes
   about 15 minutes.
+- Hold between abutted copies and DRC across the seam are not checked, and
+  the north-edge supply rail reaches 23 nm past the die in the GDS.
 
 ## Release
 
-Release 1.0 has not been made. It needs a routed database of the current
-RTL: `make handoff` then builds the views from it, and 1.0 is released from
-that database, signed off or with its misses in signoff/pending. The views
-and both of their checks have run on route-5 (`make handoff
-PNR_DIR=...`), whose RTL is older than the current one.
+Release 1.0 is the database route-8 with the views that `make handoff`
+built from it, and this commit's documents. It is **not signed off**:
+signoff-3 fails, and every miss is listed in signoff/pending.
+
+| part | what |
+| --- | --- |
+| RTL | commit 04c1815 (unchanged since) |
+| flow | commit 3006d5f (synth-10, place-10, cts-14, route-8 global, route-8: runs/runs.rst) |
+| database | route-8, finished without the ECO |
+| views | `make handoff PNR_DIR=...` from a clean worktree of commit 3006d5f; the manifest names each view, its target, the database files' checksums and the commit |
+| checks | Liberty check at SS, TT and FF and stacking check pass; scan shift passes; clock check fails on skew at SS by 1.7 ps |
+| sign-off | signoff-3: SIGNOFF FAIL, 20 passed; open: routing, drc, lvs, slack, clocks; failed: electrical, and rtl only on its stale pending row |
+
+Signed off in 1.0: nothing as a whole. What passes in signoff-3 is listed
+under Sign-off. `signoff run --release` was not run, since the run does not
+pass.
 
 ## Building and testing
 
