@@ -883,3 +883,22 @@ in proportion, to the load. The tree above and beside the gates is still
 three quarters of the idle power, so the margin is small: a change that
 adds tree buffers ahead of the gates has to be judged by this figure again.
 The row is off signoff/pending.
+
+Route-8's views and their checks
+--------------------------------
+
+``make handoff`` from a clean worktree of commit 3006d5f built every view
+from route-8's final database (manifest: commit 3006d5f, no uncommitted
+change). The Liberty check passed at SS, TT and FF (822 items a corner,
+largest differences 1.9, 1.4 and 1.0 ps) and the stacking check passed (34
+report pins meet, 36 seam contacts, M8 and M9 straps continue on all grid
+places). On altered copies both fail as they should::
+
+    LIB_MUTATE=ss:coef_in_valid:setup_rising:rise:20
+    FAIL  ss coef_in_valid setup_rising rise: model -18.7 ps, macro -38.7 ps, +20.0 ps
+    LIBERTY CHECK FAILED: 1 items
+
+    STACK_MUTATE=report_out_data[3]:0.48
+    FAIL  report chain       33 of 34 report_out pins meet their report_in pin, 34 report_in pins
+    FAIL  seam contacts      36 pin contacts across the seam, 1 between different nets [('report_out_data[3]', 'report_in_data[4]')]
+    STACK CHECK FAILED: 3 items

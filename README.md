@@ -125,7 +125,8 @@ Closed:
   checkout of commit 3006d5f. The Liberty check passes at all three corners
   (every port arc and the clock latency within 10 ps of the routed macro,
   largest 1.9 ps at SS) and the stacking check passes; each was seen to
-  fail on a bad copy (on route-5's views).
+  fail on a bad copy of route-8's views (`LIB_MUTATE` moving one SS setup
+  arc by 20 ps, `STACK_MUTATE` moving one report pin by one pitch).
 - The scan shift simulation on route-8's netlist: 8 chains, 9,901 flops
   (`make scan-shift`).
 - Whole sign-off runs on routed GDS: signoff-1 (route-4), signoff-2
