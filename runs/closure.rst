@@ -821,7 +821,8 @@ minutes::
 
 ``lock`` reads not applicable because the run stood in a worktree outside
 the project folder, where the specification's limits are not found beside
-it; the function checks of this RTL passed lock in r8.function.
+it. From the project folder at commit 695faa2, ``signoff run --only lock``
+(run lock8) passes, 2 of 2 items.
 
 The router's own count was 1,300 and the sign-off's is 913: the sign-off
 reads the filled GDS with its own rules. Routing, drc and lvs fell by 46%,

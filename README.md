@@ -81,7 +81,7 @@ the func and shift modes at SS, TT and FF, with the RTL and bench of commit
 | check | result |
 | --- | --- |
 | design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught |
-| lock | not applicable in that run, which stood in a worktree outside the project folder; it passes from the project folder (r8.function) |
+| lock | not applicable in that run, which stood in a worktree outside the project folder; from the project folder at commit 695faa2 it passes (`signoff run --only lock`, run lock8) |
 | gatesim, equiv, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared) |
 | rtl | every register and output matches the RTL; it failed only because the open-items list still named it, and that row is gone |
 | placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, goals | pass |
