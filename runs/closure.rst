@@ -903,3 +903,16 @@ places). On altered copies both fail as they should::
     FAIL  report chain       33 of 34 report_out pins meet their report_in pin, 34 report_in pins
     FAIL  seam contacts      36 pin contacts across the seam, 1 between different nets [('report_out_data[3]', 'report_in_data[4]')]
     STACK CHECK FAILED: 3 items
+
+Continuing route-8's route as it is
+-----------------------------------
+
+To tell the router's own behaviour on a routed database from the ECO's
+edits, route-8's routed database was given to ``detailed_route`` again with
+nothing changed (10 threads, a trial outside the flow). Its first pass
+counted 0 violations at 10% and 20% and 728 at 30%, 16 minutes in, which is
+of the order of route-8's 1,300, not the ECO's 858,964. So the blow-up
+comes from what the ECO changed before its route (the incremental global
+route, or the resized and moved cells' pins against the wires that were
+kept), and a continued route of a routed database is usable for more
+passes.
