@@ -914,5 +914,6 @@ counted 0 violations at 10% and 20% and 728 at 30%, 16 minutes in, which is
 of the order of route-8's 1,300, not the ECO's 858,964. So the blow-up
 comes from what the ECO changed before its route (the incremental global
 route, or the resized and moved cells' pins against the wires that were
-kept), and a continued route of a routed database is usable for more
-passes.
+kept), and a continued route of a routed database looks usable for more
+passes. The trial was stopped at that point to free the cores, so its pass
+did not end.
