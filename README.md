@@ -177,9 +177,9 @@ Open:
   ECO's whole-die routing pass comes on top, so the five hours are not yet
   shown.
 - CI ends at global placement. `.ci/run` from a clean clone of commit
-  c8bbadf passed 6 of 6 steps at 4 cores on a loaded machine in about
-  33 minutes (synthesis 478 s, floorplan and global placement 1,082 s,
-  early sign-off 428 s, with the function checks alongside in 1,125 s).
+  c0e7b96 passed 6 of 6 steps at 4 cores, beside other runs, in about
+  35 minutes (synthesis 464 s, floorplan and global placement 1,193 s,
+  early sign-off 397 s, with the function checks alongside in 1,170 s).
   The 20 minutes aimed at are not reached; global placement alone takes
   about 15 minutes.
 - Hold between abutted copies and DRC across the seam are not checked, and
