@@ -46,7 +46,7 @@ lint:
 # DONT_USE_CELLS goes on the command line because the platform's config.mk
 # overwrites it. DFFHQx4 has no scan twin, so every flop maps to DFFHQN. The
 # AO and OA masters that block M2 pin access are listed in flow/settings.tcl.
-ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AO221x* AO33x* OA33x* AO32x1_*
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AO221x* AO33x* OA33x* AO32x1_* AO222x* OA222x*
 ORFS_WORK := $(CURDIR)/$(SYNTH_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/rdoq/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/rdoq/base

@@ -13,7 +13,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # AO221, AO33, OA33 and AO32x1 leave few M2 access points that a neighbour's wire does
 # not block. In route-5's first detailed pass they carried about a third of the M1 and M2
 # violations with 2% of the cells, so they are kept out with the other unused masters.
-set dont_use_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4* */AO221x* */AO33x* */OA33x* */AO32x1_*}
+# With those out, AO222x2 and OA222x2 led route-8's third-pass M1 and M2 faults charged to
+# cells (0.56 and 0.29 a cell, against 0.1 or less for every other master), so they go too.
+set dont_use_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4* */AO221x* */AO33x* */OA33x* */AO32x1_*
+  */AO222x* */OA222x*}
 
 # PLACEMENT
 set place_density 0.62
@@ -53,7 +56,9 @@ set sram_source_distance 100     ;# um, from a tree net driver to an SRAM clock 
 # (cts-9), route-5 needed 964 hold buffers against route-4's 1,760, but skew at SS read 105.7 ps.
 # The pins are therefore aimed this far ahead of the earliest register. The registers spread over
 # about 45 ps at SS, which leaves the lead and the SRAM tolerance 35 ps of the skew target.
-set sram_clock_lead 15           ;# ps at SS
+# On route-8's extraction the skew at SS read 81.7 ps, from an SRAM pin at 253.2 ps to the
+# latest register at 334.9 ps, so the lead is 5 ps shorter than there.
+set sram_clock_lead 10           ;# ps at SS
 set sram_clock_tolerance 10      ;# ps at SS, SRAM pin arrival against its aim
 set hold_margin 10               ;# ps, at SS and FF after the tree
 # Six nets from x1 drivers over 71 to 122 um of wire met the 320 ps slew limit on the flow's
