@@ -5,10 +5,23 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rdoq.sdc"}]
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 
-# STEP
-# Setup is repaired with SS alone, since the resizer with both corners loaded
-# had not finished a first setup pass in 25 minutes. Hold is repaired next, at
-# SS and FF, on the database that the setup step rerouted.
+# TIMING ECO IN PLACE
+# Every change here is a swap of a cell's Vt flavour at the same place. In this
+# kit the LVT, RVT and SLVT views of a cell differ only in their Vt implant
+# layers, so a swap needs no new placement or routing, and the routed wires of
+# the detailed route are kept as they are. The step below checks each swap's
+# outline, pins and obstructions against the cell it replaced.
+#
+# An ECO that sized cells and added buffers was tried on route-8's routed
+# database: its reroute of the touched nets went from route-8's 1,300
+# violations to 858,964 within a third of its first pass. Swaps alone took
+# route-8 from -83.6 to -21.7 ps of setup on its extraction (trial eco_vt).
+#
+# The setup step swaps at SS alone, since the resizer with both corners loaded
+# had not finished a first setup pass in 25 minutes. The hold step then reads
+# SS and FF: it makes drivers of pins over the slew limit faster and cells on
+# hold misses slower, each swap kept only where no setup or hold slack through
+# the cell gets worse than it was or than its margin.
 set step $::env(ECO_STEP)
 switch $step {
   setup {
@@ -36,33 +49,40 @@ read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set_dont_use [get_lib_cells $dont_use_cells]
-set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
 # EXTRACTED TIMING
-# The kit's rules have one RC corner, which every timing corner reads.
-proc read_extraction {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  if {[llength $::lib_corners] > 1} {
-    foreach corner $::lib_corners {
-      read_spef -corner [string tolower $corner] $spef
-    }
-  } else {
-    read_spef $spef
+# The kit's rules have one RC corner, which every timing corner reads. The
+# timing is read back from the SPEF: extract_parasitics alone leaves the timer
+# without wire parasitics (a first trial read +33.7 ps of setup that way).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/5_eco_${step}_in.spef
+if {[llength $::lib_corners] > 1} {
+  foreach corner $::lib_corners {
+    read_spef -corner [string tolower $corner] $pnr_dir/5_eco_${step}_in.spef
   }
+} else {
+  read_spef $pnr_dir/5_eco_${step}_in.spef
 }
 
-define_process_corner -ext_model_index 0 X
-read_extraction $pnr_dir/5_eco_${step}_in.spef
+proc slew_violations {} {
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $slew_report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 set report_file $pnr_dir/reports/5_eco_$step.rpt
 set report [open $report_file w]
 puts $report [format "before_wns_ps %.1f" [sta::worst_slack -max]]
 puts $report [format "before_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $report [format "before_hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $report "before_slew_pins [llength [slew_violations]]"
 close $report
 
 # SNAPSHOT
@@ -72,151 +92,262 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# FLAVOURS
+# From slowest to fastest. A flavour's cell is the same name with another
+# suffix; dont-use masters are never chosen.
+set flavours {R L SL}
+proc flavour_of {master} {
+  if {[regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} {
+    return [list $base $vt]
+  }
+  return {}
+}
+proc usable {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern "library/$name"]} {
+      return 0
+    }
+  }
+  return [expr {[get_lib_cells -quiet */$name] ne ""}]
+}
+# The flavour one step slower (direction -1) or faster (+1), or "".
+proc next_flavour {master direction} {
+  set parsed [flavour_of $master]
+  if {$parsed eq ""} {
+    return ""
+  }
+  lassign $parsed base vt
+  set index [expr {[lsearch $::flavours $vt] + $direction}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_[lindex $::flavours $index]
+  return [expr {[usable $name] ? $name : ""}]
+}
+
+# The worst setup and hold slack over all of a cell's pins, at any corner:
+# every path through the cell passes one of them.
+proc cell_slacks {cell} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set direction [get_property $pin direction]
+    if {$direction ni {input output} || [get_property $pin is_clock]} {
+      continue
+    }
+    set max [get_property $pin slack_max]
+    set min [get_property $pin slack_min]
+    if {$max ne "" && $max ne "INF" && $max < $setup} {
+      set setup $max
+    }
+    if {$min ne "" && $min ne "INF" && $min < $hold} {
+      set hold $min
+    }
+  }
+  return [list $setup $hold]
+}
+
+# Swaps a cell to a flavour and keeps it only if the setup and hold slack
+# through the cell stay at least as good as before or as their margins, and
+# the given pin's slack of the given kind improves.
+proc try_swap {cell new_master goal_pin goal_kind} {
+  set old_master [get_property $cell ref_name]
+  lassign [cell_slacks $cell] setup_before hold_before
+  set goal_before [get_property [get_pins $goal_pin] $goal_kind]
+  replace_cell $cell [lindex [get_lib_cells */$new_master] 0]
+  lassign [cell_slacks $cell] setup_after hold_after
+  set goal_after [get_property [get_pins $goal_pin] $goal_kind]
+  set setup_floor [expr {min($setup_before, $::eco_setup_margin)}]
+  set hold_floor [expr {min($hold_before, 0.0)}]
+  if {$goal_after > $goal_before && $setup_after >= $setup_floor && $hold_after >= $hold_floor} {
+    return 1
+  }
+  replace_cell $cell [lindex [get_lib_cells */$old_master] 0]
+  return 0
+}
+
 # REPAIR
-# Pin swaps, gate clones and buffer removal change nets without changing a
-# cell's master or place, so the step below would miss them. They are left out.
-# Rebuffering is left out of the setup step too: on route-8's routed database
-# it stopped with RSZ-0074 (a tree from global routes that reached one of a
-# net's two pins), so the setup step sizes cells and swaps their Vt only.
+# The global router watches every master swap once it is loaded; without it
+# the first swap stopped the resizer (signal 11 in addDirtyNet). Its
+# incremental routes are never ended or used: no wire changes.
 global_route -start_incremental
 if {$step eq "setup"} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-    -skip_buffering
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp -skip_size_down \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 } else {
   # SLEW AT EVERY CORNER
   # On route-8's extraction, one BUFx10 driving 81 pins missed the slew limit
   # at FF by 11 ps (signoff-3), where global routing had estimated it within
-  # its margin. Each driver of a pin over a limit at SS or FF is sized up to
-  # the next drive of its own family and Vt. Buffering is not used here: it
-  # needs a tree from global routes, which RSZ-0074 showed to be unreliable
-  # on a routed database.
-  proc drive_strength {name} {
-    if {![regexp {^[A-Z0-9]+x(p?)([0-9]+)(p([0-9]+))?f?_} $name -> point whole - fraction]} {
-      return -1
-    }
-    if {$point eq "p"} {
-      return [expr "0.$whole"]
-    }
-    return [expr {$fraction eq "" ? double($whole) : double("$whole.$fraction")}]
-  }
-  # A driver is sized up one drive at a time, for up to four rounds.
+  # its margin. Each driver of such a pin is made one flavour faster, up to
+  # four rounds.
+  set slew_swaps 0
   for {set round 1} {$round <= 4} {incr round} {
-    with_output_to_variable slew_report {report_check_types -max_slew -violators}
+    set swapped 0
     set drivers [dict create]
-    foreach line [split $slew_report \n] {
-      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        continue
-      }
+    foreach pin_name [slew_violations] {
       set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
       if {$net eq ""} {
         continue
       }
       foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set cell [get_cells -of_objects $driver]
-        dict set drivers [get_full_name $cell] [list $cell [get_property $cell ref_name]]
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin_name
       }
     }
-    set upsized 0
-    dict for {cell_name entry} $drivers {
-      lassign $entry cell master
-      if {![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> family vt]} {
+    dict for {cell_name pin_name} $drivers {
+      set cell [get_cells $cell_name]
+      set faster [next_flavour [get_property $cell ref_name] 1]
+      if {$faster eq ""} {
+        puts "ECO slew: $cell_name [get_property $cell ref_name] has no faster flavour"
         continue
       }
-      set strength [drive_strength $master]
-      set choice ""
-      set choice_strength 1e9
-      foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
-        set name [get_name $lib_cell]
-        set candidate [drive_strength $name]
-        if {$candidate <= $strength || $candidate >= $choice_strength} {
-          continue
-        }
-        set barred 0
-        foreach pattern $dont_use_cells {
-          if {[string match $pattern "library/$name"]} {
-            set barred 1
-          }
-        }
-        if {!$barred} {
-          set choice $name
-          set choice_strength $candidate
-        }
-      }
-      if {$choice ne ""} {
-        replace_cell $cell [lindex [get_lib_cells */$choice] 0]
-        puts "ECO slew: $cell_name $master -> $choice"
-        incr upsized
+      # The goal is less slew, which the slack of the pin's slew check shows.
+      set old_master [get_property $cell ref_name]
+      lassign [cell_slacks $cell] setup_before hold_before
+      replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+      lassign [cell_slacks $cell] setup_after hold_after
+      if {$hold_after >= min($hold_before, 0.0)} {
+        puts "ECO slew: $cell_name $old_master -> $faster"
+        incr swapped
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$old_master] 0]
+        puts "ECO slew: $cell_name kept as $old_master, hold through it would fall to $hold_after ps"
       }
     }
-    puts "ECO slew round $round: [dict size $drivers] drivers of pins over the slew limit, $upsized sized up"
-    if {$upsized == 0} {
+    incr slew_swaps $swapped
+    puts "ECO slew round $round: [dict size $drivers] drivers of pins over the slew limit, $swapped made faster"
+    if {$swapped == 0} {
       break
     }
   }
-  repair_timing -hold -hold_margin $hold_margin
-}
 
-# Cells that kept their master and place are locked while the new and resized
-# ones are legalized, so that the legalizer moves nothing else.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Every net on a changed, moved or new cell loses its wires and is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # HOLD
+  # The cells of each path that misses hold, its launch and capture registers
+  # included, are made slower one flavour at a time.
+  set hold_swaps 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set swapped 0
+    # The path ends are freed by the next timing update, so every path is read
+    # before the first swap.
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set path [$path_end path]
+      set end_pin [get_full_name [$path pin]]
+      # The path's pins run from the endpoint back to the launch register's
+      # clock pin, or to a port. Clock tree cells are never changed here.
+      set path_cells {}
+      set launch_register 0
+      foreach pin [$path pins] {
+        if {[$pin is_top_level_port]} {
+          break
+        }
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        if {[lsearch -exact $path_cells $cell_name] < 0} {
+          lappend path_cells $cell_name
+        }
+        if {[get_property $pin is_clock]} {
+          set launch_register 1
+          break
+        }
+      }
+      # The logic between the registers first, then the launch register, then
+      # the capture register, whose own hold time also changes.
+      if {$launch_register && [llength $path_cells] > 1} {
+        set cells [concat [lreverse [lrange $path_cells 1 end-1]] [lrange $path_cells end end] \
+          [lrange $path_cells 0 0]]
+      } else {
+        set cells [concat [lreverse [lrange $path_cells 1 end]] [lrange $path_cells 0 0]]
+      }
+      lappend misses [list $end_pin $cells]
+    }
+    foreach miss $misses {
+      lassign $miss end_pin cells
+      foreach cell_name $cells {
+        if {[get_property [get_pins $end_pin] slack_min] >= 0} {
+          break
+        }
+        set cell [get_cells $cell_name]
+        set slower [next_flavour [get_property $cell ref_name] -1]
+        if {$slower ne "" && [try_swap $cell $slower $end_pin slack_min]} {
+          puts "ECO hold: $cell_name -> $slower for $end_pin"
+          incr swapped
+        }
+      }
+    }
+    incr hold_swaps $swapped
+    puts "ECO hold round $round: [llength $misses] endpoints under 0 ps, $swapped cells made slower"
+    if {$swapped == 0} {
+      break
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO $step: [dict size $touched] nets routed again"
-global_route -end_incremental
-global_connect
 
-# DETAILED ROUTE
-# The routed database may still hold violations from its bounded route, and
-# the router works on all of them, so the ECO's route is bounded too. Its
-# first pass covers the whole die again: on route-8 it had done a tenth in
-# 14 minutes at 6 threads. ECO_ROUTE_PASSES sets another bound.
-set eco_route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) - 1 : 2}]
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $pnr_dir/reports/5_eco_${step}_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+# CHECK
+# Every change must be a flavour swap at the same place, onto a master with the
+# same outline, pin shapes and obstructions on the routing layers.
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
 }
-check_antennas -report_file $pnr_dir/reports/5_eco_${step}_antennas.rpt
+set db [ord::get_db]
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco: $name is a new instance"
+  }
+  lassign [dict get $before $name] master x y
+  set now [[$inst getMaster] getName]
+  if {$now eq $master} {
+    if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+      error "eco: $name moved"
+    }
+    continue
+  }
+  set old_parsed [flavour_of $master]
+  set new_parsed [flavour_of $now]
+  if {$old_parsed eq "" || $new_parsed eq "" || [lindex $old_parsed 0] ne [lindex $new_parsed 0]
+      || [list {*}[$inst getLocation]] ne [list $x $y]} {
+    error "eco: $name changed from $master to $now or moved"
+  }
+  if {[master_shapes [$db findMaster $master]] ne [master_shapes [$inst getMaster]]} {
+    error "eco: $master and $now differ in outline, pins or obstructions"
+  }
+  incr swaps
+}
+if {[$block getInsts] ne "" && [llength [dict keys $before]] != [llength [$block getInsts]]} {
+  error "eco: the instance count changed"
+}
+puts "ECO $step: $swaps cells swapped to another Vt flavour in place"
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 write_db $output_db
 
 # REPORTS
-read_extraction $pnr_dir/5_eco_$step.spef
+# The same extraction times the result, since no wire has changed.
 set report [open $report_file a]
-puts $report "touched_nets [dict size $touched]"
+puts $report "swapped_cells $swaps"
+if {$step eq "hold"} {
+  puts $report "slew_swaps $slew_swaps"
+  puts $report "hold_swaps $hold_swaps"
+}
 puts $report [format "after_wns_ps %.1f" [sta::worst_slack -max]]
 puts $report [format "after_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $report [format "after_hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $report "after_slew_pins [llength [slew_violations]]"
 close $report
+tee -append -file $report_file {report_checks -path_delay max -group_path_count 5 -format end}
+tee -append -file $report_file {report_checks -path_delay min -group_path_count 5 -format end}

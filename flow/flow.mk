@@ -90,17 +90,16 @@ $(ROUTE_ODB): $(STAMPS)/route.sum
 
 # TIMING ECO ON THE ROUTED DATABASE
 ECO_ODB := $(PNR_DIR)/5_eco.odb
-STAGE_INPUTS_eco := $(ROUTE_ODB) $(SDC) flow/eco.tcl flow/settings.tcl flow/read_liberty.tcl \
-    --text "passes $(ECO_ROUTE_PASSES)"
+STAGE_INPUTS_eco := $(ROUTE_ODB) $(SDC) flow/eco.tcl flow/settings.tcl flow/read_liberty.tcl
 
 .PHONY: eco
 eco: $(ECO_ODB)
 
 $(STAMPS)/eco.sum: | $(ROUTE_ODB)
 $(ECO_ODB): $(STAMPS)/eco.sum
-	ECO_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) $(if $(ECO_ROUTE_PASSES),ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)) \
+	ECO_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_setup.log 2>&1
-	ECO_STEP=hold SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) $(if $(ECO_ROUTE_PASSES),ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)) \
+	ECO_STEP=hold SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_hold.log 2>&1
 
 # FILL, FINAL VIEWS AND EXTRACTION
