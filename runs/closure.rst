@@ -917,3 +917,25 @@ route, or the resized and moved cells' pins against the wires that were
 kept), and a continued route of a routed database looks usable for more
 passes. The trial was stopped at that point to free the cores, so its pass
 did not end.
+
+An ECO of Vt swaps alone on route-8
+-----------------------------------
+
+In this kit the LVT, RVT and SLVT views of a cell differ only in their Vt
+implant layers: a comparison of the three cell LEFs, with the implant
+layers and names taken out, finds all 212 cells alike in outline, pins and
+obstructions. A Vt swap in place therefore needs no new placement and no
+new route. A trial (runs/trials/eco_vt/eco_vt.tcl) ran the resizer's setup
+repair on route-8's routed database with the Vt swap move alone, at SS,
+and checked that every change was a swap of flavour at the same place. Two
+things were needed: ``global_route -start_incremental`` before the repair,
+or the first swap stopped the resizer (signal 11 in addDirtyNet), and
+``-skip_last_gasp -skip_size_down``, or the repair's last stage sized
+cells. With those, 280 cells were swapped and setup in the flow mode on
+the same extraction went from -83.6 to -21.7 ps, with no wire changed.
+
+That database was finished and its GDS written, but the sign-off's slack,
+electrical, clocks and routing checks on it had not ended when the working
+machine was lost, and its files went with it; the figure above is the
+trial's own timing only. The flow's ECO stage is now built on these swaps
+(see route-9 below).
