@@ -17,14 +17,25 @@ set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}
 # violations to 858,964 within a third of its first pass. Swaps alone took
 # route-8 from -83.6 to -21.7 ps of setup on its extraction (trial eco_vt).
 #
-# The setup step swaps at SS alone, since the resizer with both corners loaded
-# had not finished a first setup pass in 25 minutes. The hold step then reads
-# SS and FF: it makes drivers of pins over the slew limit faster and cells on
-# hold misses slower, each swap kept only where no setup or hold slack through
-# the cell gets worse than it was or than its margin.
+# The setup step finds swaps at SS alone, since the resizer with both corners
+# loaded had not finished a first setup pass in 25 minutes. The resizer drops
+# the wires of the nets on the cells it changes (on route-9, 1,260 nets of 474
+# swapped cells had no wire after it, where the routed database had none
+# without), so the setup step only writes its list of swaps, and the apply
+# step makes them on the routed database as it was, with the database's own
+# master swap, which keeps every wire. The hold step then reads SS and FF: it
+# makes drivers of pins over the slew limit faster and cells on hold misses
+# slower, each swap kept only where no setup or hold slack through the cell
+# gets worse than it was or than its margin.
 set step $::env(ECO_STEP)
+set swap_list $pnr_dir/5_eco_setup_swaps.txt
 switch $step {
   setup {
+    set input_db $pnr_dir/5_route.odb
+    set output_db ""
+    set ::lib_corners {SS}
+  }
+  apply {
     set input_db $pnr_dir/5_route.odb
     set output_db $pnr_dir/5_eco_setup.odb
     set ::lib_corners {SS}
@@ -35,7 +46,7 @@ switch $step {
     set ::lib_corners {SS FF}
   }
   default {
-    error "eco: ECO_STEP must be setup or hold, not '$step'"
+    error "eco: ECO_STEP must be setup, apply or hold, not '$step'"
   }
 }
 
@@ -55,15 +66,21 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # The kit's rules have one RC corner, which every timing corner reads. The
 # timing is read back from the SPEF: extract_parasitics alone leaves the timer
 # without wire parasitics (a first trial read +33.7 ps of setup that way).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/5_eco_${step}_in.spef
+# The apply step reads the setup step's extraction, made from the same wires.
+set spef_in $pnr_dir/5_eco_${step}_in.spef
+if {$step eq "apply"} {
+  set spef_in $pnr_dir/5_eco_setup_in.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_in
+}
 if {[llength $::lib_corners] > 1} {
   foreach corner $::lib_corners {
-    read_spef -corner [string tolower $corner] $pnr_dir/5_eco_${step}_in.spef
+    read_spef -corner [string tolower $corner] $spef_in
   }
 } else {
-  read_spef $pnr_dir/5_eco_${step}_in.spef
+  read_spef $spef_in
 }
 
 proc slew_violations {} {
@@ -167,13 +184,45 @@ proc try_swap {cell new_master goal_pin goal_kind} {
 }
 
 # REPAIR
-# The global router watches every master swap once it is loaded; without it
-# the first swap stopped the resizer (signal 11 in addDirtyNet). Its
-# incremental routes are never ended or used: no wire changes.
-global_route -start_incremental
 if {$step eq "setup"} {
+  # The global router watches every master swap once it is loaded; without it
+  # the first swap stopped the resizer (signal 11 in addDirtyNet).
+  global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp -skip_size_down \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+  set list [open $swap_list w]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [[$inst getMaster] getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne $now} {
+      puts $list "$name $now"
+      incr swaps
+    }
+  }
+  close $list
+  set report [open $report_file a]
+  puts $report "listed_swaps $swaps"
+  puts $report [format "resizer_wns_ps %.1f" [sta::worst_slack -max]]
+  close $report
+  puts "ECO setup: $swaps swaps listed in $swap_list"
+  exit
+} elseif {$step eq "apply"} {
+  set db [ord::get_db]
+  set list [open $swap_list]
+  while {[gets $list line] >= 0} {
+    # Names hold backslashes, so the line is split as text, not as a list.
+    if {![regexp {^(\S+) (\S+)$} $line -> name master]} {
+      error "eco: cannot read '$line'"
+    }
+    set inst [$block findInst $name]
+    set new_master [$db findMaster $master]
+    if {$inst eq "NULL" || $new_master eq "NULL"} {
+      error "eco: cannot apply '$line'"
+    }
+    $inst swapMaster $new_master
+  }
+  close $list
 } else {
   # SLEW AT EVERY CORNER
   # On route-8's extraction, one BUFx10 driving 81 pins missed the slew limit
@@ -331,8 +380,20 @@ if {[$block getInsts] ne "" && [llength [dict keys $before]] != [llength [$block
   error "eco: the instance count changed"
 }
 puts "ECO $step: $swaps cells swapped to another Vt flavour in place"
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+# Every signal net with two or more pins must still have its wire. The
+# router's design_is_routed gives only a yes or no; this count names the nets.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    puts "eco: [$net getName] has no wire"
+  }
+}
+if {$unrouted > 0} {
+  error "eco: $unrouted nets have no wire"
 }
 write_db $output_db
 

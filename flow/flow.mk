@@ -99,13 +99,16 @@ $(STAMPS)/eco.sum: | $(ROUTE_ODB)
 $(ECO_ODB): $(STAMPS)/eco.sum
 	ECO_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_setup.log 2>&1
+	ECO_STEP=apply SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_apply.log 2>&1
 	ECO_STEP=hold SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_hold.log 2>&1
 
 # FILL, FINAL VIEWS AND EXTRACTION
-# ECO=0, the default, finishes the routed database as it is: as in the recorded
-# full pass. ECO=1 puts the timing ECO stage in between.
-ECO ?= 0
+# The timing ECO stage stands between routing and finishing. It changes no
+# wire, so the routing, drc and lvs results of the route stand. ECO=0
+# finishes the routed database as it is, as route-4 to route-8 were.
+ECO ?= 1
 ROUTED_ODB := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTE_ODB))
 FINAL_ODB := $(PNR_DIR)/6_final.odb
 STAGE_INPUTS_finish := $(ROUTED_ODB) $(SDC) flow/finish.tcl flow/settings.tcl flow/read_liberty.tcl
