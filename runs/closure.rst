@@ -935,7 +935,88 @@ cells. With those, 280 cells were swapped and setup in the flow mode on
 the same extraction went from -83.6 to -21.7 ps, with no wire changed.
 
 That database was finished and its GDS written, but the sign-off's slack,
-electrical, clocks and routing checks on it had not ended when the working
-machine was lost, and its files went with it; the figure above is the
+electrical, clocks and routing checks on it had not ended when the session
+stopped, and the build folders did not survive it; the figure above is the
 trial's own timing only. The flow's ECO stage is now built on these swaps
 (see route-9 below).
+
+Route-9: AO222x2 and OA222x2 out, a shorter SRAM lead, and the Vt ECO
+---------------------------------------------------------------------
+
+Route-9 is a new run of the whole flow from synthesis, with three changes
+taken from route-8's reports: AO222x2 and OA222x2 are dont-use (they led
+route-8's third-pass M1 and M2 faults charged to cells), the SRAM clock
+pins are aimed 10 ps ahead of the earliest register instead of 15 (route-8's
+skew at SS missed by 1.7 ps), and the ECO stage swaps Vt flavours in place
+with no reroute (above). The stages ran at 8 threads up to global routing
+and 11 for the detailed route, beside a CI run on 4 cores.
+
+Synthesis (synth-11) maps 71,492 cells (synth-10: 71,176) with none of the
+two masters, and +48.5 ps on its ideal-clock timing. Placement (place-11)
+gives +21.3 ps at 59.3% utilization.
+
+The tree (cts-16) hangs 150 gates and 4 ungated roots on 26 taps under 12
+spine buffers. Before balancing the registers came at 195.5 to 314.3 ps;
+after it the tree stage puts them at 287.4 to 326.6 ps over 154 branches,
+and the SRAM pins at 270.1 to 284.8 ps against a target of 277.7 ps. After
+the stage's repair setup is -27.1 ps (cts-14: -2.7 ps). The worst path runs
+from the lane's distortion register to its rate_b register between two
+clones of the back pipeline's gate: the launch clock arrives at 309.4 ps
+through the fifth clone and one delay stage, the capture clock at 251.8 ps
+through the original gate, both with the 5% derates, so 57.6 ps of the
+period go to skew on a data path that would otherwise meet with 30 ps.
+
+Global routing (route-9 global) has no overflow and reads -48.3 ps of setup
+(route-8 global: -61.2 ps) and +9.6 ps of hold, but hold repair added 1,104
+delay cells where route-8 global added 178, and with the tree stage's 274
+the design carries 1,378 hold cells. They do not sit on SRAM inputs: of the
+1,378, 540 drive a scan input directly, 107 a data input, 125 another hold
+cell and 606 logic. So the count comes from the shift paths between
+neighbouring chain flops on branches that arrive apart at FF, not from the
+SRAM lead. Utilization after global routing is 60.6% (route-8: 59.8%).
+
+The detailed route, bounded at three passes as before, took 2 h 00 min at
+11 threads (27.4 GB at peak) beside a CI run on 4 cores, and left no
+antenna fault and no net without its wire::
+
+    pass           route-8   route-9   route-9 time
+    first           19,632    18,814   37 min
+    second           2,219     2,343   49 min
+    third            1,300     1,406   34 min
+
+So keeping AO222x2 and OA222x2 out did not change the router's result: the
+first pass fell by 4%, and the third ended 8% higher. M2 end-of-line
+keep-out at cell pins (4,269 after the first pass, 4,380 on route-8), M2
+shorts (1,111, against 1,080) and M3 spacing (1,245, against 1,145) are as
+they were. What the third pass left::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5
+    CutSpcTbl            0      0      0     47      0     36      0      3
+    EOL                  0     61     19      0     30      0      1      0
+    Metal Spacing       37     21    276      0     69      0     26      0
+    Recheck              6    126     96      0     11      0      0      0
+    Short                0     20     10      0     26      0      2      0
+    eolKeepOut           0    270     73      0    132      0      6      0
+
+The ECO stage then ran on the routed database (8 threads, about
+12 minutes). The resizer's Vt swaps at SS listed 474 swaps and took setup
+in the flow mode on the stage's extraction from -75.7 ps (192 endpoints,
+1.75 ns) to -13.3 ps (72 endpoints, 0.26 ns). In that session 1,260 nets of
+the swapped cells had lost their wires, which the routed database did not
+have; a swap made with the database's own master swap, tried on one cell
+of the routed database, kept its wires, and so did ``replace_cell``
+without the resizer. So the setup step now writes its list, and the apply
+step makes the swaps on the routed database as it was: all 474 passed the
+check of outline, pins and obstructions, every signal net kept its wire,
+and the extraction gives the same -13.3 ps. The hold step, at SS and FF,
+made one inverter of the trial buffer's SRAM wrapper faster for the only
+two pins over the slew limit, and one inverter on the only hold miss
+(-0.2 ps at an SRAM chip enable) slower, which left hold at +0.7 ps and no
+pin over the slew limit. The 72 endpoints still short of setup lie on the
+lane's rate registers and the adaptation operands, whose cells are already
+SLVT or have no faster flavour, so swaps cannot close them.
+
+The route-8 trial made the same resizer call in the same way and never
+counted its wires, so its database most likely lost wires too; its figure
+of -21.7 ps was read in the resizer's session and stands only as the
+trial's own estimate.

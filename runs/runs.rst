@@ -629,3 +629,47 @@ say what each run decided.
      - 76,374
      - 10,565
      - closure.rst
+   * - synth-11
+     - 04c1815, AO222x2 and OA222x2 dont-use, 8 threads
+     - synthesis (5 minutes)
+     - +48.5
+     - 0.0
+     - -12.4
+     -
+     -
+     - 71,492
+     - 9,190
+     - closure.rst
+   * - place-11
+     - 04c1815, synth-11, 8 threads
+     - placement (17 minutes with the floorplan)
+     - +21.3
+     - 0.0
+     -
+     - 0
+     -
+     - 74,342
+     - about 10,540
+     - closure.rst
+   * - cts-16
+     - 04c1815, place-11 database, SRAM lead 10 ps, 8 threads
+     - clock tree and repair (274 hold buffers, 25 minutes)
+     - -27.1
+     - -0.460
+     - +10.0
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - route-9 global
+     - 04c1815, cts-16 database, 8 threads
+     - global routing, hold repair with delay cells (1,104; 17 minutes)
+     - -48.3
+     - -9.321
+     - +9.6
+     - 0
+     -
+     -
+     - about 10,890
+     - closure.rst
