@@ -673,3 +673,36 @@ say what each run decided.
      -
      - about 10,890
      - closure.rst
+   * - route-9
+     - 04c1815, route-9's global routes, flow 8553c9f, passes bounded at three, 11 threads
+     - detailed route (2 h 00 min, 27.4 GB)
+     -
+     -
+     -
+     -
+     - 1,406 (18,814 and 2,343 after the first two passes)
+     -
+     -
+     - closure.rst
+   * - route-9 ECO
+     - 04c1815, route-9's routed database, 8 threads
+     - Vt swaps in place (474 for setup at SS, 1 for slew, 1 for hold), no wire changed, on the stage's extraction in the flow mode
+     - -13.3 (-75.7 before)
+     - -0.264
+     - +0.7
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - signoff-4
+     - 04c1815, route-9 after the ECO, -j 7, sign-off 1.6d
+     - whole sign-off run (40 minutes); clocks again alone without its stale open item (clocks4)
+     - -13.3
+     - -0.264
+     - +0.7
+     -
+     - 1,406 by the router; the sign-off lists Min_Area and Corner_Spacing markers besides (see closure.rst)
+     - 77,178
+     - 10,779
+     - closure.rst

@@ -11,16 +11,20 @@ on a report chain. Eight copies stand in a column, one per tile column of
 4K60 10-bit 4:2:0. doc/integration.rst gives what the encoder core needs to
 place, power, clock and time that column.
 
-![Routed and filled rdoq (run route-8): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
+![Routed and filled rdoq (run route-9, with the Vt-swap ECO): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
 
 The design has one lane (`LANES = 1`, chosen from the first synthesis),
-about 72,000 standard cells after synthesis and six SRAM macros on a
-207.36 x 129.6 um die. **It is not signed off.** Release 1.0 (see Release)
-is route-8: the RTL of commit 04c1815, the flow of commit 3006d5f, the own
-clock tree, three bounded detailed-route passes (1,300 router violations
-left), finished without the timing ECO and judged by the whole sign-off run
-signoff-3. Unless a row says otherwise, the figures below are signoff-3's,
-and runs/closure.rst records the runs behind them.
+about 71,500 standard cells after synthesis and six SRAM macros on a
+207.36 x 129.6 um die. **It is not signed off.** The current database is
+route-9: the RTL of commit 04c1815, the flow of commit 8553c9f (AO222x2 and
+OA222x2 kept out, the SRAM clock pins aimed 10 ps ahead, the own clock
+tree), three bounded detailed-route passes (1,406 router violations left),
+the timing ECO of Vt swaps in place, judged by the whole sign-off run
+signoff-4. It is release 1.1 (see Release). Unless a row says otherwise,
+the figures below are signoff-4's or the project checks' on route-9, and
+runs/closure.rst records the runs behind them. Route-8 (release 1.0,
+signoff-3) is the previous database; its layout is in
+doc/images/route8_final.png.
 
 ## RTL
 
@@ -36,13 +40,14 @@ from a report in its commit.
   them behind enables, and the idle ratio on the synthesized netlist with
   ideal clocks fell from 19.0% to 9.6%. The same commit drops the two
   constant bits of the trial buffer's `replay_last`, which signoff-2's rtl
-  check flagged; signoff-3's rtl check of route-8 finds no difference.
+  check flagged; the rtl checks of signoff-3 (route-8) and signoff-4 (route-9)
+  find no difference.
 
 No cycle moved at the ports in either change: all twelve bench runs trace
 the same port values cycle for cycle. Sign-off's lock, design, bench,
 coverage and mutants checks pass on the current RTL and bench (run
-r8.function; signoff-3 again: 27 of 30 mutants caught and 19 of 20 in
-control logic). The die
+r8.function; signoff-4 again, with its own draw: 28 of 30 mutants caught
+and 19 of 20 in control logic). The die
 is 207.36 x 129.6 um, 26,874 um2, which the 54% starting utilization gives
 on whole 10.8 um strap pitches.
 
@@ -50,18 +55,18 @@ on whole 10.8 um strap pitches.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -83.6 ps in func, 195 endpoints, 3.743 ns in all (signoff-3, route-8 without the ECO); shift met. The ECO's sizing took it to +2.0 ps on its extraction before routing again (runs/closure.rst, The ECO on route-8) | missed |
-| hold at SS and FF | slack >= 0 | -3.3 ps at FF on one endpoint, from `scan_in[7]` (signoff-3) | missed |
-| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-3; every bench run also passes on route-8's netlist, gatesim) | met |
-| SLVT share of cells | <= 28% | 24.4% of 76,374 cells (`make check-cells`, route-8) | met |
-| clock insertion delay | <= 350 ps | 334.9 ps at SS, 225.2 ps at FF, latest register from the clk pin (`make check-clock`, route-8) | met |
-| clock skew | <= 80 ps | 81.7 ps at SS (253.2 to 334.9 ps, SRAM pins included) and 43.9 ps at FF (`make check-clock`, route-8) | missed at SS |
-| clock pin slew at TT | <= 60 ps | 60.7 ps on 2 registers (signoff-3) | missed |
-| slew at SS and FF | <= 320 ps | 331.4 ps at FF on 22 loads of one BUFx10 (signoff-3) | missed |
-| idle standard-cell power against full load | <= 15% | 14.7% on route-8's netlist with its SPEF, TT: idle 2.204 mW against load 14.981 mW, of which the tree 1.632 mW idle (`make idle-power`) | met |
-| starting utilization | 54% | 53.7% at the floorplan, 59.8% after global routing (route-8 global) | met |
-| static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 59.9 mW (signoff-3) | met |
-| cells (planned 72,000, limit 108,000) | | 70,432 synthesized (signoff-3's count of synth-10), 76,374 in route-8's final database without taps and fill (`make check-cells`) | within the limit |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -13.3 ps in func, 49 endpoints, 0.264 ns in all (signoff-4, route-9 after the Vt-swap ECO; -75.7 ps before it on the flow's extraction); shift met | missed |
+| hold at SS and FF | slack >= 0 | +0.7 ps (signoff-4) | met |
+| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-4; every bench run also passes on route-9's netlist, gatesim) | met |
+| SLVT share of cells | <= 28% | 26.2% of 77,178 cells (`make check-cells`, route-9) | met |
+| clock insertion delay | <= 350 ps | 328.6 ps at SS, 222.5 ps at FF, latest register from the clk pin (`make check-clock`, route-9) | met |
+| clock skew | <= 80 ps | 77.0 ps at SS (251.6 to 328.6 ps, SRAM pins included) and 43.6 ps at FF (`make check-clock`, route-9) | met |
+| clock pin slew at TT | <= 60 ps | met (signoff-4's clocks check fails nothing once its stale open item is removed; run clocks4) | met |
+| slew at SS and FF | <= 320 ps | met (signoff-4, electrical) | met |
+| idle standard-cell power against full load | <= 15% | 14.7% on route-9's netlist with its SPEF, TT: idle 2.203 mW against load 14.988 mW, of which the tree 1.605 mW idle (`make idle-power`) | met |
+| starting utilization | 54% | 53.7% at the floorplan, 60.6% after global routing (route-9 global) | met |
+| static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 59.9 mW (signoff-4) | met |
+| cells (planned 72,000, limit 108,000) | | 70,752 synthesized (signoff-4's count of synth-11; 71,492 by the flow's count), 77,178 in route-9's final database without taps and fill (`make check-cells`) | within the limit |
 | outline | height whole 10.8 um pitches, width 1.6 times | 129.6 um = 12 pitches, 207.36 um | met |
 
 The planned size was first estimated at 54,000 cells, before any synthesis;
@@ -71,30 +76,34 @@ timing.
 
 ## Sign-off
 
-signoff-3 (`signoff run signoff/rdoq.toml --record -j 7`, 42 minutes, from
-a clean worktree of commit 3006d5f) judged route-8's routed, filled GDS in
-the func and shift modes at SS, TT and FF, with the RTL and bench of commit
-04c1815:
+signoff-4 (`signoff run signoff/rdoq.toml --record -j 7`, 40 minutes, in
+the project folder with the constraints and bench of this commit and the
+open items of commit 89dc4ce, sign-off version 1.6d) judged route-9's routed, filled GDS in the func and
+shift modes at SS, TT and FF, with the RTL and bench of commit 04c1815:
 
-    SIGNOFF FAIL rdoq (not signed off): 20 passed; failed: rtl, electrical; open: routing, drc, lvs, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rdoq (not signed off): 23 passed; failed: clocks; open: routing, drc, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 | check | result |
 | --- | --- |
-| design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught |
-| lock | not applicable in that run, which stood in a worktree outside the project folder; from the project folder at commit 695faa2 it passes (`signoff run --only lock`, run lock8) |
-| gatesim, equiv, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared) |
-| rtl | every register and output matches the RTL; it failed only because the open-items list still named it, and that row is gone |
-| placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, goals | pass |
-| routing | 913 rule violations, 54 of them shorts; no opens |
-| drc | 47 markers in five M4 to V5 rules on 55 of 273 windows, where the router left violations |
-| lvs | 32 shorts, no opens |
-| slack | setup -83.6 ps in func at SS; hold -3.3 ps at FF on one scan input path |
-| clocks | clock pin slew 60.7 ps at TT on 2 registers (limit 60); port skew met |
-| electrical | 22 loads of one BUFx10 at 331.4 ps of slew at FF (limit 320) |
+| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 28 of 30 mutants caught and 19 of 20 in control logic |
+| gatesim, equiv, rtl, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared; rtl: 169 of 169 outputs and every register's clock proved equal to the RTL) |
+| placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, electrical, goals | pass |
+| clocks | failed only on its open item from route-8, which had nothing left to fail; with the row removed it fails nothing (`--only clocks`, run clocks4): clock pin slew at most 53.6 ps at TT, port skew met |
+| routing | open: the router's 1,406; the sign-off's count by rule also lists 22,251 Min_Area markers on M2 and 6,859 Corner_Spacing markers on M1 to M6, which the router's own check does not report, and 50 shorts; no opens |
+| drc | open: V1.M2.EN.2 (20,373), M3.S.6 (1,248) and M2.S.6 (134) on 55 of 273 windows, with M4 and via spacing where the router left violations; 11 M2 wires missing from the GDS |
+| lvs | open: 33 shorts, and the same 11 wires missing from the GDS; no opens |
+| slack | open: setup -13.3 ps in func at SS (49 endpoints, 0.264 ns); hold met at +0.7 ps |
 
-The misses stand in signoff/pending with their figures. signoff-2 on
-route-5 (the previous RTL) had 1,688 routing violations, 76 drc markers,
-97 lvs shorts and -19.8 ps of setup; runs/closure.rst compares the two.
+The misses stand in signoff/pending with their figures. signoff-3 on
+route-8 had 913 routing violations by its count, 47 drc markers in five
+rules on the same 55 windows, 32 lvs shorts and -83.6 ps of setup. The
+corner, minimum-area and V1 enclosure rules that signoff-4 lists were not
+in signoff-3's lists. The sign-off command here is version 1.6d, on a
+machine set up anew for this run; signoff-3's version was not recorded,
+and route-8's database did not survive the change of machine, so whether
+these markers are new in route-9 or newly counted cannot be told here. The
+11 missing M2 wires lie at the 11 places where KLayout's DEF reader warned
+that it joined a path with short end segments while writing the GDS.
 
 ## What is closed and what is open
 
@@ -106,103 +115,110 @@ Closed:
 - The bit-exact reference model (model/) and its self-checks.
 - The full RTL (rtl/) at one lane, with the gating change of 04c1815.
 - The self-checking testbench (tb/): twelve runs pass on the RTL and on
-  route-8's netlist (gatesim), and the four-state check in Icarus (`make
+  route-9's netlist (gatesim), and the four-state check in Icarus (`make
   xcheck`) passes. The report run holds its cycle count under a fixed stall
   pattern (10,819 cycles), which catches the back pipeline's stall mutant.
-- Sign-off's function checks on the current RTL (r8.function, signoff-3).
-  CI runs them with lock.
-- The rtl check: route-8's registers and outputs match the RTL.
-- Idle power: 14.7% of full load on route-8's routed netlist with its SPEF
-  (`make idle-power`, limit 15%), from 25.8% on route-5. The RTL gating of
-  04c1815 and the own tree of design review C1 made the difference; the
-  tree above and beside the gates still takes 1.63 of the 2.20 mW idle.
+- Sign-off's function checks on the current RTL (signoff-4). CI runs them
+  with lock.
+- The rtl check: route-9's registers and outputs match the RTL.
+- Hold at SS and FF (+0.7 ps), slew at SS and FF, the clock pin slew at TT
+  and the clock skew (77.0 ps at SS), all on route-9 after the ECO. On
+  route-8 all four missed.
+- Idle power: 14.7% of full load on route-9's routed netlist with its SPEF
+  (`make idle-power`, limit 15%; route-8 also 14.7%, route-5 25.8%). The
+  RTL gating of 04c1815 and the own tree of design review C1 made the
+  difference; the tree above and beside the gates still takes 1.60 of the
+  2.20 mW idle, so the margin is small.
+- The timing ECO (`make eco`): Vt swaps in place, with no wire changed. It
+  fails when a change is not a flavour swap at the same place onto a master
+  of the same outline, pins and obstructions (seen on a list that swapped a
+  NAND2x1 for a NAND2x2), and when a signal net has lost its wire (seen
+  when the resizer's own swaps dropped 1,260 wires).
 - The shift mode times `scan_en` as a west input into every scan flop and
   gate test enable. The flow mode's multicycle of five assumes the shift
   clock, which the shift mode checks.
 - The flow from synthesis to GDS as the project's own stages (flow/), and
   the hand-off views (`make handoff`: LEF, Liberty at SS, TT and FF,
-  netlists, SPEF, SDC of each mode, manifest), built from route-8 by a clean
-  checkout of commit 3006d5f. The Liberty check passes at all three corners
-  (every port arc and the clock latency within 10 ps of the routed macro,
-  largest 1.9 ps at SS) and the stacking check passes; each was seen to
-  fail on a bad copy of route-8's views (`LIB_MUTATE` moving one SS setup
-  arc by 20 ps, `STACK_MUTATE` moving one report pin by one pitch).
-- The scan shift simulation on route-8's netlist: 8 chains, 9,901 flops
+  netlists, SPEF, SDC of each mode, manifest), built from route-9 at commit
+  89dc4ce with no uncommitted change (manifest). The Liberty check passes at
+  all three corners (every port arc and the clock latency within 10 ps of
+  the routed macro, largest 1.6, 1.2 and 1.0 ps at SS, TT and FF) and the
+  stacking check passes. Each was seen to fail on a bad copy of route-8's
+  views (`LIB_MUTATE` moving one SS setup arc by 20 ps, `STACK_MUTATE`
+  moving one report pin by one pitch).
+- The scan shift simulation on route-9's netlist: 8 chains, 9,901 flops
   (`make scan-shift`).
 - Whole sign-off runs on routed GDS: signoff-1 (route-4), signoff-2
-  (route-5) and signoff-3 (route-8).
+  (route-5), signoff-3 (route-8) and signoff-4 (route-9).
 
 Open:
 
-- Routing, drc and lvs: the detailed route is bounded at three passes. With
-  the own tree and the gated RTL (route-8) the three passes took 2 h 21 min
-  at 12 threads, against 3 h 47 min for route-5, and left 1,300 router
-  violations (route-5: 2,169); the sign-off counts 913, with 54 shorts, 47
-  drc markers and 32 lvs shorts. The first pass still leaves about 19,600,
-  mostly M2 end-of-line faults at cell pins and M3 spacing at the supply
-  via stacks, and the rest lie mostly over the register file. An unbounded
-  route of route-8's kind has not been run; with the second pass at 58
-  minutes and the third at 41 it is now within reach of a session.
-- Setup: -83.6 ps on route-8. The own tree's paths between branches share
-  only the root, so the 5% derates count on about 300 ps of insertion, and
-  the largest branches spread by up to 31 ps inside. A trial with stronger
-  subtree buffers (cts-15) did not help. The ECO's sizing reaches +2.0 ps on
-  route-8's extraction before rerouting; its detailed route on the routed
-  database (a whole-die pass) has not finished in a session yet.
-- Hold: -3.3 ps at FF from `scan_in[7]`, which the ECO's hold step repairs;
-  not yet run to the end.
-- Slew: one BUFx10 with 81 loads is 11 ps over at FF; the ECO's hold step
-  sizes it up (BUFx24, tried on route-8's final database).
-- Clock: skew at SS is 81.7 ps against 80 (SRAM pin 253.2 ps, latest
-  register 334.9 ps), and two register clock pins are 0.7 ps over the TT
-  slew limit.
-- Release 1.0 is not signed off (see Release).
+- Routing, drc and lvs: the detailed route is bounded at three passes.
+  Route-9's took 2 h 00 min at 11 threads and left 1,406 router violations
+  (route-8: 1,300). Keeping AO222x2 and OA222x2 out took 4% off the first
+  pass and nothing off the third; no master now stands out in the faults
+  charged to cells (0.09 a cell at most), and what is left lies mostly over
+  the register file in the north-west. signoff-4 also lists Min_Area,
+  Corner_Spacing and V1 enclosure markers by the thousand that signoff-3
+  did not (see Sign-off), 50 routing shorts, 33 lvs shorts, and 11 M2
+  wires that the GDS writer dropped. An unbounded route has not been run.
+- Setup: -13.3 ps on route-9 after the ECO (-75.7 ps before it). The worst
+  paths run from the lane's distortion registers into its rate registers
+  between clones of the back pipeline's clock gate, whose branches arrive
+  up to 30 ps apart in the tree stage; the cells left on those paths are
+  SLVT or have no faster flavour, so a Vt swap cannot close them. The ECO
+  does not resize, since a reroute after resizing sent route-8's router to
+  858,964 violations.
+- Hold cells: route-9 carries 1,378 (route-8: 527), 540 of them straight on
+  scan inputs, because neighbouring chain flops sit on branches that arrive
+  apart at FF. They raise utilization after global routing to 60.6%.
+- Release 1.1 is not signed off (see Release).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
-- Surviving mutants: two are equivalent (the reset of the context unit's
-  held index, written before it is ever read, and bit 16 of the quantizer's
-  partial sum, of which only bits 19 and up reach the rounded level). Two
-  change no port: the misc SRAM's chip enable held high and the back
-  pipeline's clock gate enable held open. Only a power figure could show
-  them, and the sign-off does not let a bench look inside the design.
+- Surviving mutants in signoff-4's draw: bit 16 of the quantizer's partial
+  sum, of which only bits 19 and up reach the rounded level (equivalent);
+  the misc SRAM's chip enable held high and the back pipeline's clock gate
+  enable held open, which change no port. Only a power figure could show
+  the last two, and the sign-off does not let a bench look inside the
+  design. A mutant of a RAM's idle pins was set aside by the sign-off's rule.
 - The resizer stops with a vector index out of range in a second setup pass
   after the clock tree (runs/clock_tree.rst), so that pass is left out; its
-  rebuffering on a routed database stops with RSZ-0074, so the ECO sizes
-  only.
-- `make signoff` has not run end to end from a clean checkout. Route-8's
-  stages ran one by one: the tree 25 minutes at 3 threads, global routing
-  28 minutes at 4, detailed routing 2 h 21 min at 12, finishing 3 minutes
-  and sign-off 42 minutes at 7, after synthesis and placement (about
-  26 minutes to global placement in CI, plus the placement repairs). The
-  ECO's whole-die routing pass comes on top, so the five hours are not yet
-  shown.
+  rebuffering on a routed database stops with RSZ-0074, and its Vt swaps
+  drop the wires of the cells they change, which the ECO works round by
+  making the swaps itself.
+- `make signoff` has not run end to end from a clean checkout. Route-9's
+  stages ran one by one in this checkout: synthesis 5 minutes, floorplan
+  and placement 17 minutes and the tree 25 minutes at 8 threads, global
+  routing 17 minutes at 8, detailed routing 2 h 00 min at 11, the ECO about
+  12 minutes, finishing and GDS 3 minutes, and sign-off 40 minutes at 7:
+  about 4 h in all.
 - CI ends at global placement. `.ci/run` from a clean clone of commit
-  c0e7b96 passed 6 of 6 steps at 4 cores, beside other runs, in about
-  35 minutes (synthesis 464 s, floorplan and global placement 1,193 s,
-  early sign-off 397 s, with the function checks alongside in 1,170 s).
-  The 20 minutes aimed at are not reached; global placement alone takes
-  about 15 minutes.
+  f60f0a6 passed 6 of 6 steps at 4 cores, beside the detailed route at 11
+  threads, in 29.6 minutes (synthesis 436 s, floorplan and global placement
+  969 s, early sign-off 372 s, with the function checks alongside in
+  999 s). The 20 minutes aimed at are not reached.
 - Hold between abutted copies and DRC across the seam are not checked, and
   the north-edge supply rail reaches 23 nm past the die in the GDS.
 
 ## Release
 
-Release 1.0 is the database route-8 with the views that `make handoff`
+Release 1.1 is the database route-9 with the views that `make handoff`
 built from it, and this commit's documents. It is **not signed off**:
-signoff-3 fails, and every miss is listed in signoff/pending.
+signoff-4 fails, and every miss is listed in signoff/pending.
 
 | part | what |
 | --- | --- |
 | RTL | commit 04c1815 (unchanged since) |
-| flow | commit 3006d5f (synth-10, place-10, cts-14, route-8 global, route-8: runs/runs.rst) |
-| database | route-8, finished without the ECO |
-| views | `make handoff PNR_DIR=...` from a clean worktree of commit 3006d5f; the manifest names each view, its target, the database files' checksums and the commit |
-| checks | Liberty check at SS, TT and FF and stacking check pass; scan shift passes; clock check fails on skew at SS by 1.7 ps |
-| sign-off | signoff-3: SIGNOFF FAIL, 20 passed; open: routing, drc, lvs, slack, clocks; failed: electrical, and rtl only on its stale pending row |
+| flow | commit 8553c9f (synth-11, place-11, cts-16, route-9 global, route-9, the ECO: runs/runs.rst) |
+| database | route-9 after the Vt-swap ECO (476 swaps, no wire changed) |
+| views | `make handoff` at commit 89dc4ce; the manifest names each view, its target, the database files' checksums and the commit |
+| checks | Liberty check at SS, TT and FF and stacking check pass; scan shift, clock check, cell mix and idle power pass |
+| sign-off | signoff-4: SIGNOFF FAIL, 23 passed; open: routing, drc, lvs, slack; failed: clocks, only on its stale open item (clocks4 passes without it) |
 
-Signed off in 1.0: nothing as a whole. What passes in signoff-3 is listed
+Signed off in 1.1: nothing as a whole. What passes in signoff-4 is listed
 under Sign-off. `signoff run --release` was not run, since the run does not
-pass.
+pass. Release 1.0 was route-8 (flow 3006d5f, signoff-3), whose database
+did not survive the change of machine; its records stay in runs/.
 
 ## Building and testing
 
