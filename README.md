@@ -193,10 +193,12 @@ Open:
   12 minutes, finishing and GDS 3 minutes, and sign-off 40 minutes at 7:
   about 4 h in all.
 - CI ends at global placement. `.ci/run` from a clean clone of commit
-  f60f0a6 passed 6 of 6 steps at 4 cores, beside the detailed route at 11
-  threads, in 29.6 minutes (synthesis 436 s, floorplan and global placement
-  969 s, early sign-off 372 s, with the function checks alongside in
-  999 s). The 20 minutes aimed at are not reached.
+  5e6006b, at its default of 8 cores on an otherwise idle machine, passed 6
+  of 6 steps in 25.4 minutes (synthesis 389 s, floorplan and global
+  placement 1,002 s, early sign-off 131 s, with the function checks
+  alongside in 567 s); a clean clone of f60f0a6 at 4 cores beside the
+  detailed route took 29.6 minutes. The 20 minutes aimed at are not
+  reached: global placement alone takes about 15 minutes.
 - Hold between abutted copies and DRC across the seam are not checked, and
   the north-edge supply rail reaches 23 nm past the die in the GDS.
 
