@@ -29,14 +29,15 @@ set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}
 # gets worse than it was or than its margin.
 set step $::env(ECO_STEP)
 set swap_list $pnr_dir/5_eco_setup_swaps.txt
+set route_db [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "$pnr_dir/5_route.odb"}]
 switch $step {
   setup {
-    set input_db $pnr_dir/5_route.odb
+    set input_db $route_db
     set output_db ""
     set ::lib_corners {SS}
   }
   apply {
-    set input_db $pnr_dir/5_route.odb
+    set input_db $route_db
     set output_db $pnr_dir/5_eco_setup.odb
     set ::lib_corners {SS}
   }
@@ -52,6 +53,28 @@ switch $step {
 
 # DATABASE AND CONSTRAINTS
 read_db $input_db
+# Each net's wire as the database encodes it: every opcode and datum of its
+# path, which holds each point, via and patch. The check at the end compares
+# them all. A count of nets with a wire missed the rewrite that extraction
+# made of every routed net's path on route-9 (23,492 router markers in a 10 um
+# square, against 61 before it).
+proc wire_prints {block} {
+  set prints [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set length [$wire length]
+    set data {}
+    for {set i 0} {$i < $length} {incr i} {
+      lappend data [$wire getOpcode $i] [$wire getData $i]
+    }
+    dict set prints [$net getName] $data
+  }
+  return $prints
+}
+set wires_before [wire_prints [ord::get_db_block]]
 source $flow_dir/read_liberty.tcl
 set ::SIGNOFF_MODE flow
 set ::env(SIGNOFF_MODE) flow
@@ -66,11 +89,14 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # The kit's rules have one RC corner, which every timing corner reads. The
 # timing is read back from the SPEF: extract_parasitics alone leaves the timer
 # without wire parasitics (a first trial read +33.7 ps of setup that way).
-# The apply step reads the setup step's extraction, made from the same wires.
-set spef_in $pnr_dir/5_eco_${step}_in.spef
-if {$step eq "apply"} {
-  set spef_in $pnr_dir/5_eco_setup_in.spef
-} else {
+# Extraction rewrites the path of every routed net in the database as it
+# orders the wires: on route-9 the hold step extracted and then wrote its
+# database, and the router's check found 23,492 markers in a 10 um square where
+# the routed database had 61. Only the setup step extracts, and it writes no
+# database. Apply and hold read its SPEF, since their wires are the routed
+# database's, which the check below holds them to.
+set spef_in $pnr_dir/5_eco_setup_in.spef
+if {$step eq "setup"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef_in
@@ -395,6 +421,19 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   error "eco: $unrouted nets have no wire"
 }
+# Every wire must be as the input database had it, point for point.
+set wires_after [wire_prints $block]
+set changed {}
+dict for {name data} $wires_before {
+  if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $data} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] > 0 || [dict size $wires_after] != [dict size $wires_before]} {
+  error "eco: the wires of [llength $changed] nets changed, [join [lrange $changed 0 4] {, }] among them;\
+    [dict size $wires_before] nets had a wire before and [dict size $wires_after] after"
+}
+puts "ECO $step: the wires of [dict size $wires_after] nets are as the input database had them"
 write_db $output_db
 
 # REPORTS
