@@ -250,6 +250,62 @@ if {$step eq "setup"} {
   }
   close $list
 } else {
+  # SETUP AT THE REGISTERS
+  # The resizer's Vt pass in the setup step leaves the registers as they are,
+  # and on route-9 each of the five worst paths ran between two LVT scan
+  # flops. The registers at both ends of each path that misses setup are made
+  # one flavour faster, each kept only where the endpoint's slack improves and
+  # no setup or hold slack through the register gets worse than it was or than
+  # its margin. No swap goes to SLVT once SLVT cells would pass the share that
+  # settings.tcl allows the ECO, below the specification's cap.
+  set flavoured 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set parsed [flavour_of [[$inst getMaster] getName]]
+    if {$parsed ne "" && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      incr flavoured
+      incr slvt [expr {[lindex $parsed 1] eq "SL"}]
+    }
+  }
+  set register_swaps 0
+  set setup_ends {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set path [$path_end path]
+    set end_pin [get_full_name [$path pin]]
+    set launch ""
+    foreach pin [$path pins] {
+      if {[$pin is_top_level_port]} {
+        break
+      }
+      if {[get_property $pin is_clock]} {
+        set launch [get_full_name [get_cells -of_objects $pin]]
+        break
+      }
+    }
+    lappend setup_ends [list $end_pin [get_full_name [get_cells -of_objects [get_pins $end_pin]]] $launch]
+  }
+  foreach setup_end $setup_ends {
+    lassign $setup_end end_pin capture launch
+    foreach cell_name [lsort -unique [list $capture $launch]] {
+      if {$cell_name eq "" || [get_property [get_pins $end_pin] slack_max] >= 0} {
+        continue
+      }
+      set cell [get_cells $cell_name]
+      set faster [next_flavour [get_property $cell ref_name] 1]
+      if {$faster eq "" || ([string match *_SL $faster] && 100.0 * ($slvt + 1) / $flavoured > $::eco_slvt_share)} {
+        continue
+      }
+      set old_master [get_property $cell ref_name]
+      if {[try_swap $cell $faster $end_pin slack_max]} {
+        puts "ECO setup: $cell_name $old_master -> $faster for $end_pin"
+        incr register_swaps
+        incr slvt [expr {[string match *_SL $faster] - [string match *_SL $old_master]}]
+      }
+    }
+  }
+  puts "ECO setup: [llength $setup_ends] endpoints under 0 ps, $register_swaps registers made faster,\
+    SLVT [format %.2f [expr {100.0 * $slvt / $flavoured}]]% of $flavoured cells"
+
   # SLEW AT EVERY CORNER
   # On route-8's extraction, one BUFx10 driving 81 pins missed the slew limit
   # at FF by 11 ps (signoff-3), where global routing had estimated it within
@@ -441,6 +497,7 @@ write_db $output_db
 set report [open $report_file a]
 puts $report "swapped_cells $swaps"
 if {$step eq "hold"} {
+  puts $report "register_swaps $register_swaps"
   puts $report "slew_swaps $slew_swaps"
   puts $report "hold_swaps $hold_swaps"
 }
