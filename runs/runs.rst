@@ -686,7 +686,7 @@ say what each run decided.
      - closure.rst
    * - route-9 ECO
      - 04c1815, route-9's routed database, 8 threads
-     - Vt swaps in place (474 for setup at SS, 1 for slew, 1 for hold), no wire changed, on the stage's extraction in the flow mode
+     - Vt swaps in place (474 for setup at SS, 1 for slew, 1 for hold), on the stage's extraction in the flow mode; its hold step's extraction rewrote every routed wire before it wrote the database (found with signoff-5)
      - -13.3 (-75.7 before)
      - -0.264
      - +0.7
@@ -705,4 +705,59 @@ say what each run decided.
      - 1,406 by the router; the sign-off lists Min_Area and Corner_Spacing markers besides (see closure.rst)
      - 77,178
      - 10,779
+     - closure.rst
+   * - route-9 ECO, repaired
+     - 04c1815, route-9's routed database, flow f1f88a9, 4 threads
+     - the same 476 swaps, only the setup step extracting; every net's wire path as routed (7.5 minutes with the finish)
+     - -13.3
+     - -0.264
+     - +0.7
+     -
+     - 61 router markers in the 10 um square where the rewritten wires had 23,492
+     -
+     -
+     - closure.rst
+   * - signoff-5
+     - 04c1815, route-9 after the repaired ECO, -j 7, sign-off 1.6d
+     - whole sign-off run (43 minutes): SIGNOFF OPEN, 24 passed
+     - -13.3
+     - -0.264
+     - +0.7
+     -
+     - 1,059 routing markers in the sign-off's tiles (56 shorts), 47 drc markers, 34 lvs shorts
+     - 77,178
+     - 10,779
+     - closure.rst
+   * - route-9 ECO, registers
+     - 04c1815, route-9's routed database, flow 1475595, 4 threads
+     - the hold step also makes 49 registers of failing setup paths one flavour faster (4.8 minutes; SLVT 26.26%)
+     - -9.6
+     - -0.117
+     - +0.7
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - eco clock trial
+     - 04c1815, route-9's ECO database, flow 1475595 with a clock-buffer pass, 4 threads
+     - capture-side clock buffers one flavour slower: 8 kept, then the session's worst slack read -465.3 ps against -8.9 ps in its own report; not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - timing6
+     - 04c1815, route-9 after the ECO with register swaps, -j 4, sign-off 1.6d
+     - ``signoff run --only timing`` (15 minutes): slack open, the other six timing checks pass
+     - -9.6
+     - -0.117
+     - +0.7
+     -
+     -
+     -
+     -
      - closure.rst
