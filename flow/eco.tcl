@@ -28,6 +28,9 @@ set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}
 # slower, each swap kept only where no setup or hold slack through the cell
 # gets worse than it was or than its margin.
 set step $::env(ECO_STEP)
+# The SLVT share, in percent of cells, that no swap to SLVT may pass; the
+# specification allows 28%.
+set eco_slvt_share 27.5
 set swap_list $pnr_dir/5_eco_setup_swaps.txt
 set route_db [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "$pnr_dir/5_route.odb"}]
 switch $step {
@@ -252,12 +255,12 @@ if {$step eq "setup"} {
 } else {
   # SETUP AT THE REGISTERS
   # The resizer's Vt pass in the setup step leaves the registers as they are,
-  # and on route-9 each of the five worst paths ran between two LVT scan
-  # flops. The registers at both ends of each path that misses setup are made
+  # and on route-9 each of the five worst paths ended on an LVT scan flop.
+  # The registers at both ends of each path that misses setup are made
   # one flavour faster, each kept only where the endpoint's slack improves and
   # no setup or hold slack through the register gets worse than it was or than
-  # its margin. No swap goes to SLVT once SLVT cells would pass the share that
-  # settings.tcl allows the ECO, below the specification's cap.
+  # its margin. No swap goes to SLVT once SLVT cells would pass the share set
+  # above, below the specification's cap.
   set flavoured 0
   set slvt 0
   foreach inst [$block getInsts] {

@@ -78,4 +78,3 @@ set droute_end_iter 64
 
 # ECO
 set eco_setup_margin 5          ;# ps, on extracted routes
-set eco_slvt_share 27.5        ;# percent of cells at most after the ECO; the specification allows 28
