@@ -88,32 +88,18 @@ $(ROUTE_ODB): $(STAMPS)/route.sum
 	PNR_DIR=$(PNR_DIR) $(if $(ROUTE_PASSES),ROUTE_PASSES=$(ROUTE_PASSES)) \
 	    openroad -exit -threads $(NUM_CORES) flow/route_detail.tcl > $(PNR_DIR)/5_route.log 2>&1
 
-# CONTINUED DETAILED ROUTE
-# Further router passes on the bounded route's database, as a stage of its own
-# so that each fits a working session. ROUTE_MORE_PASSES bounds them.
-ROUTE_MORE_ODB := $(PNR_DIR)/5_2_route.odb
-STAGE_INPUTS_route_more := $(ROUTE_ODB) flow/route_more.tcl flow/settings.tcl --text "passes $(ROUTE_MORE_PASSES)"
-
-.PHONY: route-more
-route-more: $(ROUTE_MORE_ODB)
-
-$(STAMPS)/route_more.sum: | $(ROUTE_ODB)
-$(ROUTE_MORE_ODB): $(STAMPS)/route_more.sum
-	PNR_DIR=$(PNR_DIR) $(if $(ROUTE_MORE_PASSES),ROUTE_MORE_PASSES=$(ROUTE_MORE_PASSES)) \
-	    openroad -exit -threads $(NUM_CORES) flow/route_more.tcl > $(PNR_DIR)/5_2_route.log 2>&1
-
 # TIMING ECO ON THE ROUTED DATABASE
 ECO_ODB := $(PNR_DIR)/5_eco.odb
-STAGE_INPUTS_eco := $(ROUTE_MORE_ODB) $(SDC) flow/eco.tcl flow/settings.tcl flow/read_liberty.tcl
+STAGE_INPUTS_eco := $(ROUTE_ODB) $(SDC) flow/eco.tcl flow/settings.tcl flow/read_liberty.tcl
 
 .PHONY: eco
 eco: $(ECO_ODB)
 
-$(STAMPS)/eco.sum: | $(ROUTE_MORE_ODB)
+$(STAMPS)/eco.sum: | $(ROUTE_ODB)
 $(ECO_ODB): $(STAMPS)/eco.sum
-	ECO_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) ROUTE_DB=$(ROUTE_MORE_ODB) \
+	ECO_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_setup.log 2>&1
-	ECO_STEP=apply SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) ROUTE_DB=$(ROUTE_MORE_ODB) \
+	ECO_STEP=apply SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_apply.log 2>&1
 	ECO_STEP=hold SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_hold.log 2>&1
@@ -121,9 +107,9 @@ $(ECO_ODB): $(STAMPS)/eco.sum
 # FILL, FINAL VIEWS AND EXTRACTION
 # The timing ECO stage stands between routing and finishing. It changes no
 # wire, so the routing, drc and lvs results of the route stand. ECO=0
-# finishes the routed database as it is.
+# finishes the routed database as it is, as route-4 to route-8 were.
 ECO ?= 1
-ROUTED_ODB := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTE_MORE_ODB))
+ROUTED_ODB := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTE_ODB))
 FINAL_ODB := $(PNR_DIR)/6_final.odb
 STAGE_INPUTS_finish := $(ROUTED_ODB) $(SDC) flow/finish.tcl flow/settings.tcl flow/read_liberty.tcl
 
