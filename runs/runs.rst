@@ -741,10 +741,10 @@ say what each run decided.
      - closure.rst
    * - eco clock trial
      - 04c1815, route-9's ECO database, flow 1475595 with a clock-buffer pass, 4 threads
-     - capture-side clock buffers one flavour slower: 8 kept, then the session's worst slack read -465.3 ps against -8.9 ps in its own report; not kept
-     -
-     -
-     -
+     - capture-side clock buffers one flavour slower: 8 kept, then the session's worst slack read -465.3 ps against -8.9 ps in its own report; a fresh session reads -8.9 ps; not kept
+     - -8.9
+     - -0.072
+     - +0.7
      -
      -
      -
@@ -758,6 +758,17 @@ say what each run decided.
      - +0.7
      -
      -
+     -
+     -
+     - closure.rst
+   * - route-9 more
+     - 04c1815, route-9's routed database, flow 7519f4b, 10 threads
+     - continued detailed route (stopped after two passes, 1 h 39 min, 27.6 GB; an earlier attempt at 8 threads was killed for memory)
+     -
+     -
+     -
+     -
+     - 2,002 after each of the two passes (1,406 before)
      -
      -
      - closure.rst
