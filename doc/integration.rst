@@ -10,16 +10,16 @@ Route-8 is not signed off: its routing still has rule violations and shorts,
 and setup misses at SS (see the README), so every figure below is a
 development figure until a signed-off database replaces it.
 
-Release 1.1 replaces route-8 with route-9 (flow of commit 8553c9f, views
-from ``make handoff`` at commit 89dc4ce, sign-off run signoff-4). The pins,
-straps and outline are the same. On route-9 the workload draws 59.9 mW at
-TT, the static drop is 1.03% (7.2 mV, VSS), idle power is 14.7% (2.203 mW
-against 14.988 mW), the timing models' insertion delay from the clk pin
-spans 207.1 to 313.6 ps at SS on rising edges, and the Liberty check's
-largest differences are 1.6, 1.2 and 1.0 ps at SS, TT and FF. The other
-timing figures below (the insertion table, the output hold margin, the
-report hop and the scan chain lengths) are route-8's and have not been
-taken again from route-9's views.
+Release 1.2 replaces route-8 with route-9 after the timing ECO (flow of
+commit 8553c9f to the detailed route, the ECO of commit b2d7bcd, views from
+``make handoff`` at commit 36896e9, sign-off run signoff-6). The pins,
+straps and outline are the same. On it the workload draws 59.9 mW at TT,
+the static drop is 1.03% (7.2 mV, VSS), idle power is 14.7% (2.204 mW
+against 14.996 mW), and the Liberty check's largest differences are 1.6,
+1.2 and 1.0 ps at SS, TT and FF. The other timing figures below (the
+insertion table, the output hold margin, the report hop and the scan chain
+lengths) are route-8's and have not been taken again from route-9's
+views.
 
 Placement
 ---------

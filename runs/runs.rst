@@ -772,3 +772,14 @@ say what each run decided.
      -
      -
      - closure.rst
+   * - signoff-6
+     - 04c1815, route-9 after the ECO with register swaps, flow b2d7bcd, -j 4, sign-off 1.6d
+     - whole sign-off run (60 minutes): SIGNOFF OPEN, 24 passed
+     - -9.6
+     - -0.117
+     - +0.7
+     -
+     - 1,059 routing markers in the sign-off's tiles (56 shorts), 47 drc markers, 34 lvs shorts
+     - 77,178
+     - 10,779
+     - closure.rst

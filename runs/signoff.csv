@@ -16,8 +16,8 @@ rdoq,excepted_endpoints,0
 rdoq,exceptions,1
 rdoq,hold_slack_ns,0.000737
 rdoq,period_ns,1
-rdoq,power_mw,59.9253
-rdoq,setup_slack_ns,-0.01327
+rdoq,power_mw,59.9336
+rdoq,setup_slack_ns,-0.009603
 rdoq,synth_cells,70752
 rdoq,timed_endpoints,51423
 rdoq,trial_coef_per_cycle_per_lane,0.9128

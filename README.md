@@ -11,20 +11,29 @@ on a report chain. Eight copies stand in a column, one per tile column of
 4K60 10-bit 4:2:0. doc/integration.rst gives what the encoder core needs to
 place, power, clock and time that column.
 
-![Routed and filled rdoq (run route-9, with the Vt-swap ECO): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
+![Routed and filled rdoq (run route-9, after the ECO of commit b2d7bcd): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
 
 The design has one lane (`LANES = 1`, chosen from the first synthesis),
 about 71,500 standard cells after synthesis and six SRAM macros on a
 207.36 x 129.6 um die. **It is not signed off.** The current database is
-route-9: the RTL of commit 04c1815, the flow of commit 8553c9f (AO222x2 and
-OA222x2 kept out, the SRAM clock pins aimed 10 ps ahead, the own clock
-tree), three bounded detailed-route passes (1,406 router violations left),
-the timing ECO of Vt swaps in place, judged by the whole sign-off run
-signoff-4. It is release 1.1 (see Release). Unless a row says otherwise,
-the figures below are signoff-4's or the project checks' on route-9, and
-runs/closure.rst records the runs behind them. Route-8 (release 1.0,
-signoff-3) is the previous database; its layout is in
-doc/images/route8_final.png.
+route-9: the RTL of commit 04c1815, the flow of commit 8553c9f to the
+detailed route (AO222x2 and OA222x2 kept out, the SRAM clock pins aimed
+10 ps ahead, the own clock tree, three bounded detailed-route passes that
+leave 1,406 router violations), then the timing ECO of commit b2d7bcd: Vt
+swaps in place for setup, slew and hold, and registers of failing paths
+made faster, with every wire kept as routed. The whole sign-off run
+signoff-6 judged it. It is release 1.2 (see Release). Unless a row says
+otherwise, the figures below are signoff-6's or the project checks' on this
+database, and runs/closure.rst records the runs behind them.
+
+Release 1.1 (signoff-4) was judged on a database whose wires the ECO had
+rewritten by mistake: the ECO's hold step extracted parasitics and then
+wrote its database, and extraction reorders every routed net's wire
+path. That, not the router, gave signoff-4's Min_Area, Corner_Spacing and
+V1 enclosure markers by the thousand and its 11 wires missing from the
+GDS. The ECO now extracts only in a step that writes no database, and
+checks every net's wire path against the routed database's (commit
+f1f88a9; runs/closure.rst, Route-9's wires after the ECO).
 
 ## RTL
 
@@ -40,33 +49,32 @@ from a report in its commit.
   them behind enables, and the idle ratio on the synthesized netlist with
   ideal clocks fell from 19.0% to 9.6%. The same commit drops the two
   constant bits of the trial buffer's `replay_last`, which signoff-2's rtl
-  check flagged; the rtl checks of signoff-3 (route-8) and signoff-4 (route-9)
-  find no difference.
+  check flagged; the rtl checks of signoff-3 to signoff-6 find no
+  difference.
 
 No cycle moved at the ports in either change: all twelve bench runs trace
 the same port values cycle for cycle. Sign-off's lock, design, bench,
-coverage and mutants checks pass on the current RTL and bench (run
-r8.function; signoff-4 again, with its own draw: 28 of 30 mutants caught
-and 19 of 20 in control logic). The die
-is 207.36 x 129.6 um, 26,874 um2, which the 54% starting utilization gives
-on whole 10.8 um strap pitches.
+coverage and mutants checks pass on the current RTL and bench (signoff-6,
+with its own draw: 27 of 30 mutants caught and 19 of 20 in control logic).
+The die is 207.36 x 129.6 um, 26,874 um2, which the 54% starting
+utilization gives on whole 10.8 um strap pitches.
 
 ## Targets
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -13.3 ps in func, 49 endpoints, 0.264 ns in all (signoff-4, route-9 after the Vt-swap ECO; -75.7 ps before it on the flow's extraction); shift met | missed |
-| hold at SS and FF | slack >= 0 | +0.7 ps (signoff-4) | met |
-| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-4; every bench run also passes on route-9's netlist, gatesim) | met |
-| SLVT share of cells | <= 28% | 26.2% of 77,178 cells (`make check-cells`, route-9) | met |
-| clock insertion delay | <= 350 ps | 328.6 ps at SS, 222.5 ps at FF, latest register from the clk pin (`make check-clock`, route-9) | met |
-| clock skew | <= 80 ps | 77.0 ps at SS (251.6 to 328.6 ps, SRAM pins included) and 43.6 ps at FF (`make check-clock`, route-9) | met |
-| clock pin slew at TT | <= 60 ps | met (signoff-4's clocks check fails nothing once its stale open item is removed; run clocks4) | met |
-| slew at SS and FF | <= 320 ps | met (signoff-4, electrical) | met |
-| idle standard-cell power against full load | <= 15% | 14.7% on route-9's netlist with its SPEF, TT: idle 2.203 mW against load 14.988 mW, of which the tree 1.605 mW idle (`make idle-power`) | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -9.6 ps in func, 25 endpoints, 0.117 ns in all (signoff-6; -13.3 ps with the ECO's Vt swaps alone, signoff-5; -75.7 ps before the ECO on the flow's extraction); shift met | missed |
+| hold at SS and FF | slack >= 0 | +0.7 ps at FF (signoff-6) | met |
+| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-6; every bench run also passes on the final netlist, gatesim) | met |
+| SLVT share of cells | <= 28% | 26.26% of 77,178 cells (`make check-cells`) | met |
+| clock insertion delay | <= 350 ps | 328.6 ps at SS, 222.5 ps at FF, latest register from the clk pin (`make check-clock`) | met |
+| clock skew | <= 80 ps | 77.0 ps at SS (251.6 to 328.6 ps, SRAM pins included) and 43.6 ps at FF (`make check-clock`) | met |
+| clock pin slew at TT | <= 60 ps | 53.6 ps at most (signoff-6, clocks) | met |
+| slew at SS and FF | <= 320 ps | met (signoff-6, electrical) | met |
+| idle standard-cell power against full load | <= 15% | 14.7% on the final netlist with its SPEF, TT: idle 2.204 mW against load 14.996 mW, of which the tree 1.605 mW idle (`make idle-power`) | met |
 | starting utilization | 54% | 53.7% at the floorplan, 60.6% after global routing (route-9 global) | met |
-| static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 59.9 mW (signoff-4) | met |
-| cells (planned 72,000, limit 108,000) | | 70,752 synthesized (signoff-4's count of synth-11; 71,492 by the flow's count), 77,178 in route-9's final database without taps and fill (`make check-cells`) | within the limit |
+| static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 59.9 mW (signoff-6) | met |
+| cells (planned 72,000, limit 108,000) | | 70,752 synthesized (sign-off's count of synth-11; 71,492 by the flow's count), 77,178 in the final database without taps and fill (`make check-cells`) | within the limit |
 | outline | height whole 10.8 um pitches, width 1.6 times | 129.6 um = 12 pitches, 207.36 um | met |
 
 The planned size was first estimated at 54,000 cells, before any synthesis;
@@ -76,34 +84,28 @@ timing.
 
 ## Sign-off
 
-signoff-4 (`signoff run signoff/rdoq.toml --record -j 7`, 40 minutes, in
-the project folder with the constraints and bench of this commit and the
-open items of commit 89dc4ce, sign-off version 1.6d) judged route-9's routed, filled GDS in the func and
-shift modes at SS, TT and FF, with the RTL and bench of commit 04c1815:
+signoff-6 (`signoff run signoff/rdoq.toml --record -j 4`, 60 minutes, in
+the project folder at commit b2d7bcd with its constraints, bench and open
+items, sign-off version 1.6d) judged the routed, filled GDS of route-9
+after the ECO in the func and shift modes at SS, TT and FF:
 
-    SIGNOFF FAIL rdoq (not signed off): 23 passed; failed: clocks; open: routing, drc, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rdoq (not signed off): 24 passed; open: routing, drc, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 | check | result |
 | --- | --- |
-| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 28 of 30 mutants caught and 19 of 20 in control logic |
-| gatesim, equiv, rtl, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared; rtl: 169 of 169 outputs and every register's clock proved equal to the RTL) |
-| placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, electrical, goals | pass |
-| clocks | failed only on its open item from route-8, which had nothing left to fail; with the row removed it fails nothing (`--only clocks`, run clocks4): clock pin slew at most 53.6 ps at TT, port skew met |
-| routing | open: the router's 1,406; the sign-off's count by rule also lists 22,251 Min_Area markers on M2 and 6,859 Corner_Spacing markers on M1 to M6, which the router's own check does not report, and 50 shorts; no opens |
-| drc | open: V1.M2.EN.2 (20,373), M3.S.6 (1,248) and M2.S.6 (134) on 55 of 273 windows, with M4 and via spacing where the router left violations; 11 M2 wires missing from the GDS |
-| lvs | open: 33 shorts, and the same 11 wires missing from the GDS; no opens |
-| slack | open: setup -13.3 ps in func at SS (49 endpoints, 0.264 ns); hold met at +0.7 ps |
+| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught and 19 of 20 in control logic |
+| gatesim, equiv, rtl, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared; rtl: every output and register's clock proved equal to the RTL) |
+| placement, macros, grid, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions, electrical, goals | pass |
+| routing | open: 1,059 markers in the sign-off's tiles, most M2 end-of-line keep-out (270), M3 spacing (235) and M4 end-of-line keep-out (132), 56 short markers between 53 pairs of nets; no opens. The router's own count after its third pass is 1,406 |
+| drc | open: 47 markers in four rules (M4.AUX.3 12, M4.S.1 10, M4.S.2 12, V4.S.1-2-3 13) on 55 of 273 windows, where the router left violations; the GDS holds every wire of the database |
+| lvs | open: 34 shorts where the router left them; no opens |
+| slack | open: setup -9.6 ps in func at SS (25 endpoints, 0.117 ns); hold met at +0.7 ps |
 
-The misses stand in signoff/pending with their figures. signoff-3 on
-route-8 had 913 routing violations by its count, 47 drc markers in five
-rules on the same 55 windows, 32 lvs shorts and -83.6 ps of setup. The
-corner, minimum-area and V1 enclosure rules that signoff-4 lists were not
-in signoff-3's lists. The sign-off command here is version 1.6d, on a
-machine set up anew for this run; signoff-3's version was not recorded,
-and route-8's database did not survive the change of machine, so whether
-these markers are new in route-9 or newly counted cannot be told here. The
-11 missing M2 wires lie at the 11 places where KLayout's DEF reader warned
-that it joined a path with short end segments while writing the GDS.
+Every miss is on signoff/pending with its figures, so the verdict is OPEN,
+not FAIL. signoff-5, on the same wires before the register swaps, read the
+same routing, drc and lvs results and -13.3 ps. Route-8 (signoff-3) had 913
+routing markers, 47 drc markers in five rules and 32 lvs shorts, so what is
+left is what the bounded detailed route leaves, on both.
 
 ## What is closed and what is open
 
@@ -114,73 +116,86 @@ Closed:
   (doc/integration.rst).
 - The bit-exact reference model (model/) and its self-checks.
 - The full RTL (rtl/) at one lane, with the gating change of 04c1815.
-- The self-checking testbench (tb/): twelve runs pass on the RTL and on
-  route-9's netlist (gatesim), and the four-state check in Icarus (`make
+- The self-checking testbench (tb/): twelve runs pass on the RTL and on the
+  final netlist (gatesim), and the four-state check in Icarus (`make
   xcheck`) passes. The report run holds its cycle count under a fixed stall
   pattern (10,819 cycles), which catches the back pipeline's stall mutant.
-- Sign-off's function checks on the current RTL (signoff-4). CI runs them
+- Sign-off's function checks on the current RTL (signoff-6). CI runs them
   with lock.
-- The rtl check: route-9's registers and outputs match the RTL.
+- The rtl check: the final netlist's registers and outputs match the RTL.
 - Hold at SS and FF (+0.7 ps), slew at SS and FF, the clock pin slew at TT
-  and the clock skew (77.0 ps at SS), all on route-9 after the ECO. On
-  route-8 all four missed.
-- Idle power: 14.7% of full load on route-9's routed netlist with its SPEF
-  (`make idle-power`, limit 15%; route-8 also 14.7%, route-5 25.8%). The
-  RTL gating of 04c1815 and the own tree of design review C1 made the
-  difference; the tree above and beside the gates still takes 1.60 of the
-  2.20 mW idle, so the margin is small.
-- The timing ECO (`make eco`): Vt swaps in place, with no wire changed. It
-  fails when a change is not a flavour swap at the same place onto a master
-  of the same outline, pins and obstructions (seen on a list that swapped a
-  NAND2x1 for a NAND2x2), and when a signal net has lost its wire (seen
-  when the resizer's own swaps dropped 1,260 wires).
+  (53.6 ps) and the clock skew (77.0 ps at SS), on route-9 after the ECO.
+- Idle power: 14.7% of full load on the final netlist with its SPEF
+  (`make idle-power`, limit 15%; route-5 read 25.8%). The RTL gating of
+  04c1815 and the own tree of design review C1 made the difference; the
+  tree above and beside the gates still takes 1.60 of the 2.20 mW idle, so
+  the margin is small.
+- The timing ECO (`make eco`): Vt swaps in place, with every wire kept.
+  The setup step extracts and lists the resizer's swaps; apply makes them
+  with the database's own master swap; hold makes the registers of failing
+  setup paths faster (49 on route-9, no SLVT past 27.5% of cells), slew
+  drivers faster and hold-path cells slower, each kept only where no slack
+  through the cell falls below its margin. It fails on a change that is not
+  a flavour swap at the same place onto a master of the same outline, pins
+  and obstructions (seen on a list that swapped a NAND2x1 for a NAND2x2),
+  and on any net whose wire path differs from the routed database's (seen
+  on the old hold step: 77,671 nets changed).
 - The shift mode times `scan_en` as a west input into every scan flop and
   gate test enable. The flow mode's multicycle of five assumes the shift
   clock, which the shift mode checks.
 - The flow from synthesis to GDS as the project's own stages (flow/), and
   the hand-off views (`make handoff`: LEF, Liberty at SS, TT and FF,
-  netlists, SPEF, SDC of each mode, manifest), built from route-9 at commit
-  89dc4ce with no uncommitted change (manifest). The Liberty check passes at
-  all three corners (every port arc and the clock latency within 10 ps of
-  the routed macro, largest 1.6, 1.2 and 1.0 ps at SS, TT and FF) and the
-  stacking check passes. Each was seen to fail on a bad copy of route-8's
-  views (`LIB_MUTATE` moving one SS setup arc by 20 ps, `STACK_MUTATE`
-  moving one report pin by one pitch).
-- The scan shift simulation on route-9's netlist: 8 chains, 9,901 flops
-  (`make scan-shift`).
+  netlists, SPEF, SDC of each mode, manifest), built from this database at
+  commit 36896e9 (the manifest notes one uncommitted file, the sign-off's
+  figure record runs/signoff.csv). The Liberty check passes at all three corners (every port
+  arc and the clock latency within 10 ps of the routed macro, largest 1.6,
+  1.2 and 1.0 ps at SS, TT and FF) and the stacking check passes. Each was
+  seen to fail on a bad copy of route-8's views (`LIB_MUTATE` moving one SS
+  setup arc by 20 ps, `STACK_MUTATE` moving one report pin by one pitch).
+- The scan shift simulation on the final netlist: 8 chains, 9,901 flops
+  (`make scan-shift`, 398 s).
 - Whole sign-off runs on routed GDS: signoff-1 (route-4), signoff-2
-  (route-5), signoff-3 (route-8) and signoff-4 (route-9).
+  (route-5), signoff-3 (route-8), signoff-4 (route-9 with rewritten
+  wires), signoff-5 and signoff-6 (route-9).
 
 Open:
 
 - Routing, drc and lvs: the detailed route is bounded at three passes.
   Route-9's took 2 h 00 min at 11 threads and left 1,406 router violations
-  (route-8: 1,300). Keeping AO222x2 and OA222x2 out took 4% off the first
-  pass and nothing off the third; no master now stands out in the faults
-  charged to cells (0.09 a cell at most), and what is left lies mostly over
-  the register file in the north-west. signoff-4 also lists Min_Area,
-  Corner_Spacing and V1 enclosure markers by the thousand that signoff-3
-  did not (see Sign-off), 50 routing shorts, 33 lvs shorts, and 11 M2
-  wires that the GDS writer dropped. An unbounded route has not been run.
-- Setup: -13.3 ps on route-9 after the ECO (-75.7 ps before it). The worst
-  paths run from the lane's distortion registers into its rate registers
-  between clones of the back pipeline's clock gate, whose branches arrive
-  up to 30 ps apart in the tree stage; the cells left on those paths are
-  SLVT or have no faster flavour, so a Vt swap cannot close them. The ECO
-  does not resize, since a reroute after resizing sent route-8's router to
-  858,964 violations.
+  (route-8: 1,300); signoff-6 counts 1,059 routing markers in its tiles,
+  47 drc markers and 34 lvs shorts. Keeping AO222x2 and OA222x2 out took 4%
+  off the first pass and nothing off the third; no master now stands out
+  in the faults charged to cells (0.09 a cell at most), and what is left
+  lies mostly over the register file in the north-west. Running the router
+  again on the routed database does not help: it rerouted the whole die
+  (1,406 to 2,002 violations in 50 minutes) and its next pass changed
+  nothing (runs/closure.rst, Continued detailed route). An unbounded route
+  from the global routes has not been run; route-9's peak of 27.6 GB on
+  this 47 GB machine leaves little room beside it.
+- Setup: -9.6 ps after the ECO. The worst paths run from the lane's
+  distortion registers into its rate registers between clones of the back
+  pipeline's clock gate, whose clocks arrive 57 ps apart (307.8 against
+  250.7 ps at SS on the worst path); the cells left on those paths are SLVT
+  or have no faster flavour. Slowing the capture side's clock buffers by
+  one flavour gained 0.7 ps more in a trial, but the timer's state in that
+  session went stale, so the pass was not kept. The ECO does not resize,
+  since a reroute after resizing sent route-8's router to 858,964
+  violations.
 - Hold cells: route-9 carries 1,378 (route-8: 527), 540 of them straight on
   scan inputs, because neighbouring chain flops sit on branches that arrive
   apart at FF. They raise utilization after global routing to 60.6%.
-- Release 1.1 is not signed off (see Release).
+- Release 1.2 is not signed off (see Release).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
-- Surviving mutants in signoff-4's draw: bit 16 of the quantizer's partial
+- Surviving mutants in signoff-6's draw: bit 16 of the quantizer's partial
   sum, of which only bits 19 and up reach the rounded level (equivalent);
   the misc SRAM's chip enable held high and the back pipeline's clock gate
-  enable held open, which change no port. Only a power figure could show
-  the last two, and the sign-off does not let a bench look inside the
-  design. A mutant of a RAM's idle pins was set aside by the sign-off's rule.
+  enable held open, which change no port, and which only a power figure
+  could show, while the sign-off lets no bench look inside the design; and
+  the context unit's reset held off for its window registers (size and the
+  held row, column, index and bank), which by a reading of the RTL are read
+  only after a start loads them, so no port changes (not proved). A mutant
+  of a RAM's idle pins was set aside by the sign-off's rule.
 - The resizer stops with a vector index out of range in a second setup pass
   after the clock tree (runs/clock_tree.rst), so that pass is left out; its
   rebuffering on a routed database stops with RSZ-0074, and its Vt swaps
@@ -190,37 +205,38 @@ Open:
   stages ran one by one in this checkout: synthesis 5 minutes, floorplan
   and placement 17 minutes and the tree 25 minutes at 8 threads, global
   routing 17 minutes at 8, detailed routing 2 h 00 min at 11, the ECO about
-  12 minutes, finishing and GDS 3 minutes, and sign-off 40 minutes at 7:
-  about 4 h in all.
+  10 minutes at 8, finishing and GDS 3 minutes, and sign-off 40 to
+  60 minutes: about 4 h in all.
 - CI ends at global placement. `.ci/run` from a clean clone of commit
   5e6006b, at its default of 8 cores on an otherwise idle machine, passed 6
   of 6 steps in 25.4 minutes (synthesis 389 s, floorplan and global
   placement 1,002 s, early sign-off 131 s, with the function checks
-  alongside in 567 s); a clean clone of f60f0a6 at 4 cores beside the
-  detailed route took 29.6 minutes. The 20 minutes aimed at are not
-  reached: global placement alone takes about 15 minutes.
+  alongside in 567 s). The 20 minutes aimed at are not reached: global
+  placement alone takes about 15 minutes.
 - Hold between abutted copies and DRC across the seam are not checked, and
   the north-edge supply rail reaches 23 nm past the die in the GDS.
 
 ## Release
 
-Release 1.1 is the database route-9 with the views that `make handoff`
-built from it, and this commit's documents. It is **not signed off**:
-signoff-4 fails, and every miss is listed in signoff/pending.
+Release 1.2 is the database route-9 after the ECO of commit b2d7bcd, with
+the views that `make handoff` built from it, and this commit's documents.
+It is **not signed off**: signoff-6 is OPEN, and every miss is listed in
+signoff/pending.
 
 | part | what |
 | --- | --- |
 | RTL | commit 04c1815 (unchanged since) |
-| flow | commit 8553c9f (synth-11, place-11, cts-16, route-9 global, route-9, the ECO: runs/runs.rst) |
-| database | route-9 after the Vt-swap ECO (476 swaps, no wire changed) |
-| views | `make handoff` at commit 89dc4ce; the manifest names each view, its target, the database files' checksums and the commit |
-| checks | Liberty check at SS, TT and FF and stacking check pass; scan shift, clock check, cell mix and idle power pass |
-| sign-off | signoff-4: SIGNOFF FAIL, 23 passed; open: routing, drc, lvs, slack; failed: clocks, only on its stale open item (clocks4 passes without it) |
+| flow | commit 8553c9f to the detailed route (synth-11, place-11, cts-16, route-9 global, route-9), the ECO of commit b2d7bcd (runs/runs.rst) |
+| database | route-9 after the ECO: 474 Vt swaps for setup, 49 faster registers, 1 slew and 1 hold swap; every wire as routed |
+| views | `make handoff` at commit 36896e9 (runs/signoff.csv uncommitted); the manifest names each view, its target, the database files' checksums and the commit |
+| checks | Liberty check at SS, TT and FF and stacking check pass; scan shift, clock check and cell mix pass; idle power passes (14.7%) |
+| sign-off | signoff-6: SIGNOFF OPEN, 24 passed; open: routing, drc, lvs, slack |
 
-Signed off in 1.1: nothing as a whole. What passes in signoff-4 is listed
+Signed off in 1.2: nothing as a whole. What passes in signoff-6 is listed
 under Sign-off. `signoff run --release` was not run, since the run does not
-pass. Release 1.0 was route-8 (flow 3006d5f, signoff-3), whose database
-did not survive the change of machine; its records stay in runs/.
+pass. Release 1.1 was the same routed database with rewritten wires
+(signoff-4), and release 1.0 route-8 (signoff-3); their records stay in
+runs/.
 
 ## Building and testing
 
@@ -237,7 +253,7 @@ Test command (what CI runs): `make ci`
 | `make xcheck` | the four-state reset check in Icarus |
 | `make synth` | ORFS synthesis, cells by unit in build/synth/stat.txt |
 | `make floorplan`, `make gpl`, `make place` | the floorplan, global placement with the scan swap, gate clones and scan chains, and the repaired, legalized placement |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (Vt swaps in place, with no wire changed: setup at SS, then slew and hold at SS and FF), fill with final views and SPEF, and the GDS. Detailed routing is bounded at three passes (`ROUTE_PASSES` sets another bound). The ECO stage stands between routing and finishing; `ECO=0` finishes the routed database as it is |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (Vt swaps in place, with every wire kept: setup at SS, then the registers of failing paths, slew and hold at SS and FF), fill with final views and SPEF, and the GDS. Detailed routing is bounded at three passes (`ROUTE_PASSES` sets another bound). The ECO stage stands between routing and finishing; `ECO=0` finishes the routed database as it is |
 | `make drc-map` | the detailed router's violations (DRC_REPORT, the last pass by default) drawn over the placement, with counts by what they touch |
 | `make check-floorplan`, `make check-place` | the floorplan, scan-chain and placed-database checks, on the placement or (`CHECK_STAGE=gpl`) the global placement |
 | `make check-clock`, `make check-cells` | insertion delay and skew at SS and FF, and the SLVT share, on the final database |
