@@ -783,3 +783,14 @@ say what each run decided.
      - 77,178
      - 10,779
      - closure.rst
+   * - route-9 repair trial
+     - 04c1815, route-9's routed database with the wires of the 739 nets in its violations destroyed, 6 threads
+     - detailed route of those nets again (stopped at 30% of the first pass, 26 minutes in)
+     -
+     -
+     -
+     -
+     - 1,853 at 30% of the first pass (plain continuation: 814)
+     -
+     -
+     - closure.rst

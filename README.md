@@ -208,11 +208,13 @@ Open:
   10 minutes at 8, finishing and GDS 3 minutes, and sign-off 40 to
   60 minutes: about 4 h in all.
 - CI ends at global placement. `.ci/run` from a clean clone of commit
-  5e6006b, at its default of 8 cores on an otherwise idle machine, passed 6
-  of 6 steps in 25.4 minutes (synthesis 389 s, floorplan and global
-  placement 1,002 s, early sign-off 131 s, with the function checks
-  alongside in 567 s). The 20 minutes aimed at are not reached: global
-  placement alone takes about 15 minutes.
+  0c65e8c with an empty HOME, at its default of 8 cores beside a router
+  trial of 6 threads, passed 6 of 6 steps in 28.5 minutes (synthesis 470 s,
+  floorplan and global placement 1,082 s, early sign-off 159 s, placed
+  database 127 s, floorplan and scan 26 s, with the function checks
+  alongside in 594 s); a clean clone of 5e6006b on an otherwise idle
+  machine took 25.4 minutes. The 20 minutes aimed at are not reached:
+  global placement alone takes about 15 minutes.
 - Hold between abutted copies and DRC across the seam are not checked, and
   the north-edge supply rail reaches 23 nm past the die in the GDS.
 
