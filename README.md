@@ -94,7 +94,7 @@ after the ECO in the func and shift modes at SS, TT and FF:
 | check | result |
 | --- | --- |
 | lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught and 19 of 20 in control logic |
-| gatesim, equiv, rtl, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared; rtl: every output and register's clock proved equal to the RTL) |
+| gatesim, equiv, rtl, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared; rtl: 169 of 169 outputs and every register's clock proved equal to the RTL, 9,948 of 9,974 registers' next states proved and no difference in 64 random runs) |
 | placement, macros, grid, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions, electrical, goals | pass |
 | routing | open: 1,059 markers in the sign-off's tiles, most M2 end-of-line keep-out (270), M3 spacing (235) and M4 end-of-line keep-out (132), 56 short markers between 53 pairs of nets; no opens. The router's own count after its third pass is 1,406 |
 | drc | open: 47 markers in four rules (M4.AUX.3 12, M4.S.1 10, M4.S.2 12, V4.S.1-2-3 13) on 55 of 273 windows, where the router left violations; the GDS holds every wire of the database |
