@@ -10,11 +10,13 @@ read_db $pnr_dir/5_1_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
-# The route is bounded. The router counts its passes from zero, so an end of
-# 2 gives three passes: route-5 took 73, 95 and 64 minutes at 12 threads and
-# left 2,169 violations, which the sign-off's routing and drc checks list.
-# Unbounded, it would run on to 64 passes. ROUTE_PASSES sets another bound.
-set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) - 1 : 2}]
+# The route runs until the router finds no violation or ends its 64 passes.
+# Bounded at three passes (an end of 2, since the router counts from zero),
+# route-9 left 1,406 violations to passes that never ran; a second
+# detailed_route on the routed database started again with a pass over the
+# whole die and left more (2,002).
+# ROUTE_PASSES sets a bound.
+set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) - 1 : 63}]
 set antenna_route_passes 1
 detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -droute_end_iter $route_passes -verbose 1 \
   -drc_report_iter_step 1
