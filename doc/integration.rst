@@ -210,4 +210,35 @@ What rests on estimates
   hold at the top.
 - Input arcs assume a sharp edge at the pin, and the derate added to the
   clock-to-output tables was measured at a 5 fF load.
-- Hold between abutted copies and DRC across the seam have not been checked.
+- DRC across the seam has not been checked.
+
+Two stacked copies
+------------------
+
+``make check-array`` times two copies of the finished database flat, one
+stacked on the other, with each copy's netlist and SPEF and both clock pins
+on one edge: setup at SS and hold at FF, each corner in a session of its own.
+It judges every path through the 34 seam nets (``report_out_*`` into
+``report_in_*`` and ``report_in_ready`` down into ``report_out_ready``). On
+route-9 (release 1.2) all 74 seam paths pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seam signal
+     - setup at SS
+     - hold at FF
+   * - ``report_out_data`` into ``report_in_data``
+     - +597.5 ps
+     - +46.4 ps
+   * - ``report_out_valid`` into ``report_in_valid``
+     - +280.9 ps
+     - +131.2 ps
+   * - ``report_in_ready`` into ``report_out_ready``
+     - +199.1 ps
+     - +113.8 ps
+
+A clock that reaches the upper copy d ps later takes d ps off the first hold
+figure, so the core must keep the skew between adjacent copies under 46 ps.
+``ARRAY_MUTATE=-60`` shortens every seam wire by 60 ps and fails at FF
+(-10.6 ps), which shows that the check can fail.

@@ -4,7 +4,7 @@
 # and PNR_DIR may name any finished build.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_GOALS := handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
-    handoff-manifest check-liberty check-stack
+    handoff-manifest check-liberty check-stack check-array
 
 .PHONY: $(HANDOFF_GOALS)
 
@@ -115,5 +115,25 @@ check-liberty: $(HANDOFF_LIBS) $(MODEL_SDC) flow/port_timing.tcl scripts/check_l
 check-stack: $(HANDOFF_DIR)/rdoq.lef $(HANDOFF_DIR)/rdoq.v
 	python3 scripts/check_stack.py --lef $(HANDOFF_DIR)/rdoq.lef --netlist $(HANDOFF_DIR)/rdoq.v \
 	    --out $(HANDOFF_WORK)/check_stack$(if $(STACK_MUTATE),_mutated --mutate $(STACK_MUTATE))
+
+# Two copies of the finished database are stacked and timed flat, setup at SS
+# and hold at FF, each corner in a session of its own. The check runs in sta,
+# which keeps the copies as hierarchy for read_spef -path, where openroad would
+# flatten them.
+# ARRAY_MUTATE=ps adds that delay to every seam wire. Removing more than the
+# hold margin (a negative value) must fail at FF.
+ARRAY_DIR ?= $(HANDOFF_WORK)/check_array
+ARRAY_OUT := $(ARRAY_DIR)$(if $(ARRAY_MUTATE),_mutated)
+CHECK_ARRAY = NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) SDC_FILE=$(SDC) OUT=$(ARRAY_OUT) MUTATE=$(ARRAY_MUTATE) \
+    sta -no_init -no_splash -threads 1 -exit scripts/check_array.tcl
+
+check-array: $(FINAL_NETLIST) $(FINAL_SPEF) $(SDC) flow/read_liberty.tcl scripts/check_array.tcl
+	mkdir -p $(ARRAY_OUT)
+	status=0; \
+	    CORNER=SS $(CHECK_ARRAY) > $(ARRAY_OUT)/check_array_ss.log 2>&1 || status=1; \
+	    CORNER=FF $(CHECK_ARRAY) > $(ARRAY_OUT)/check_array_ff.log 2>&1 || status=1; \
+	    tail -q -n 2 $(ARRAY_OUT)/check_array_ss.log $(ARRAY_OUT)/check_array_ff.log; exit $$status
+	grep -q "^ARRAY CHECK PASSED at SS" $(ARRAY_OUT)/check_array_ss.log
+	grep -q "^ARRAY CHECK PASSED at FF" $(ARRAY_OUT)/check_array_ff.log
 
 endif

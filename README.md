@@ -152,6 +152,10 @@ Closed:
   1.2 and 1.0 ps at SS, TT and FF) and the stacking check passes. Each was
   seen to fail on a bad copy of route-8's views (`LIB_MUTATE` moving one SS
   setup arc by 20 ps, `STACK_MUTATE` moving one report pin by one pitch).
+- Two stacked copies of route-9 timed flat across the seam (`make
+  check-array PNR_DIR=<route-9>`): all 74 seam paths pass, worst +199.1 ps
+  of setup at SS and +46.4 ps of hold at FF; it fails with the seam wires
+  60 ps shorter (`ARRAY_MUTATE=-60`, -10.6 ps).
 - The scan shift simulation on the final netlist: 8 chains, 9,901 flops
   (`make scan-shift`, 398 s).
 - Whole sign-off runs on routed GDS: signoff-1 (route-4), signoff-2
@@ -215,8 +219,8 @@ Open:
   alongside in 594 s); a clean clone of 5e6006b on an otherwise idle
   machine took 25.4 minutes. The 20 minutes aimed at are not reached:
   global placement alone takes about 15 minutes.
-- Hold between abutted copies and DRC across the seam are not checked, and
-  the north-edge supply rail reaches 23 nm past the die in the GDS.
+- DRC across the seam between stacked copies is not checked, and the
+  north-edge supply rail reaches 23 nm past the die in the GDS.
 
 ## Release
 
@@ -262,7 +266,7 @@ Test command (what CI runs): `make ci`
 | `make scan-shift`, `make idle-power` | the scan shift simulation and the idle-against-load power check on the final netlist |
 | `make early` | `signoff run --early` on the placed database, or on the global placement with `CHECK_STAGE=gpl` |
 | `make ci` | synthesis, then lock, design, bench, coverage and mutants in sign-off beside the flow to global placement, and on that placement the early sign-off, the placed-database check and the floorplan check |
-| `make handoff` | the hand-off views from the finished database (`PNR_DIR` may name another build) into build/handoff, with `make check-liberty` and `make check-stack`; each view also has its own target (`handoff-lef`, `handoff-lib`, `handoff-netlist`, `handoff-spef`, `handoff-sdc`, `handoff-gds`, `handoff-manifest`) |
+| `make handoff` | the hand-off views from the finished database (`PNR_DIR` may name another build) into build/handoff, with `make check-liberty` and `make check-stack`; `make check-array` times two stacked copies flat across their seam (setup at SS, hold at FF); each view also has its own target (`handoff-lef`, `handoff-lib`, `handoff-netlist`, `handoff-spef`, `handoff-sdc`, `handoff-gds`, `handoff-manifest`) |
 | `make signoff` | the flow to GDS, the whole sign-off run and every check above that it does not make |
 
 `python3 model/check_model.py` checks the model, and
