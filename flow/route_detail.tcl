@@ -10,13 +10,14 @@ read_db $pnr_dir/5_1_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
-# The route runs until the router finds no violation or ends its 64 passes.
-# Bounded at three passes (an end of 2, since the router counts from zero),
-# route-9 left 1,406 violations to passes that never ran; a second
-# detailed_route on the routed database started again with a pass over the
-# whole die and left more (2,002).
-# ROUTE_PASSES sets a bound.
-set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) - 1 : 63}]
+# The route is bounded at seven passes. The router counts its passes from
+# zero, so an end of 6 gives seven. On route-10 the first three left 1,406
+# violations, the fourth 56, and the fifth to seventh 27, 26 and 26 in 8
+# minutes. Of those 26, 20 lie between three report pins on each of the north
+# and south edges and the supply shapes beside them, and the rest at two SRAM
+# pins, a clock net and the M3 rails. The eighth pass, the first over stubborn
+# tiles, had not cleared any after 12 minutes. ROUTE_PASSES sets another bound.
+set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) - 1 : 6}]
 set antenna_route_passes 1
 detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -droute_end_iter $route_passes -verbose 1 \
   -drc_report_iter_step 1
