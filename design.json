@@ -13,6 +13,7 @@
     "rtl/rdoq_lane.sv",
     "rtl/rdoq_level_out.sv",
     "rtl/rdoq_quant.sv",
+    "rtl/rdoq_reg_copy.sv",
     "rtl/rdoq_replay.sv",
     "rtl/rdoq_report.sv",
     "rtl/rdoq_skid.sv",

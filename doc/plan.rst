@@ -379,7 +379,9 @@ Units
      - report chain skid buffers, local queue of two, round-robin merge
    * - wrappers
      - ``rdoq_sram_256x64``, ``rdoq_sram_256x128``, ``rdoq_sram_128x64``
-       around the macros; ``rdoq_clock_gate`` around the ICG cell
+       around the macros; ``rdoq_clock_gate`` around the ICG cell;
+       ``rdoq_reg_copy``, a register that synthesis keeps apart from the
+       registers that load the same value (the lanes' copies of lambda)
 
 Trial pipeline
 ~~~~~~~~~~~~~~
@@ -412,7 +414,8 @@ Each lane is a register pipeline at 1 GHz. The stages are:
    * - M
      - three squares, four lambda multiplies in two partial products each
    * - J
-     - 48-bit costs, ``A``, ``B``, ``U``, choice
+     - 48-bit costs, ``A``, ``B``, ``U``, choice; the rates and levels of the
+       choice are picked after the J registers from both candidates
    * - E1, E2
      - running cost and end-of-block compare in ``rdoq_eob_seq``
    * - F1, F2

@@ -17,7 +17,7 @@ module rdoq_lane (
   input  logic [12:0] dc_sign_cost,      // word in P2, position 0 only
   input  logic [15:0] step_p3,           // word in P3
   input  logic [15:0] step_s,            // word in S
-  input  logic [23:0] lambda_m,          // word in M
+  input  logic [3:0][23:0] lambda_m,     // word in M, one copy for each rate
 
   // register file
   output logic [4:0] rf_base_ctx,
@@ -437,15 +437,22 @@ module rdoq_lane (
   endfunction
 
   logic [3:0][16:0] rate_in;
+  logic [3:0][11:0] lambda_low;          // the copy of lambda for each rate
+  logic [3:0][11:0] lambda_high;
   assign rate_in = {s_last_rate[1], s_last_rate[0], s_rate[1], s_rate[0]};
+
+  for (genvar i = 0; i < 4; i++) begin : g_lambda
+    assign lambda_low[i] = lambda_m[i][11:0];
+    assign lambda_high[i] = lambda_m[i][23:12];
+  end
 
   always_ff @(posedge clk) begin
     m_distortion[0] <= square(s_error[0]);
     m_distortion[1] <= square(s_error[1]);
     m_zero_distortion <= square(s_magnitude);
     for (int i = 0; i < 4; i++) begin
-      m_product_low[i] <= 20'(({12'd0, rate_in[i]} * {17'd0, lambda_m[11:0]}) >> 9);
-      m_product_high[i] <= rate_in[i] * lambda_m[23:12];
+      m_product_low[i] <= 20'(({12'd0, rate_in[i]} * {17'd0, lambda_low[i]}) >> 9);
+      m_product_high[i] <= rate_in[i] * lambda_high[i];
     end
     m_rate <= s_rate;
     m_last_rate <= s_last_rate;
@@ -481,21 +488,39 @@ module rdoq_lane (
   assign choose_a = (m_level != 14'd0) && (margin_a < 39'sd0);
   assign choose_b = (m_level > 14'd1) && (margin_b < 39'sd0);
 
+  // The rates and levels of the choice are picked after the J registers, from
+  // both candidates and the registered choice. Picked ahead of them, each
+  // choice's select fanned out to some 190 gates across the lane behind the
+  // sum whose sign it is, and the rates and levels missed setup, while their
+  // readers have hundreds of ps to spare. The costs and distortions, whose
+  // readers have little, are still picked ahead of their registers.
+  logic [1:0][16:0] j_rate;
+  logic [1:0][16:0] j_last_rate;
+  logic [13:0] j_level;
+  logic j_choose_a;
+  logic j_choose_b;
+
   always_ff @(posedge clk) begin
     cost_a <= choose_a ? cost_j[1] : cost_j[0];
     cost_b <= choose_b ? cost_j[3] : cost_j[2];
     cost_u <= m_zero_distortion;
     distortion_a <= m_distortion[choose_a];
     distortion_b <= m_distortion[choose_b];
-    rate_a <= m_rate[choose_a];
-    rate_b <= m_last_rate[choose_b];
-    level_a <= m_level - {13'd0, choose_a};
-    level_b <= m_level - {13'd0, choose_b};
+    j_rate <= m_rate;
+    j_last_rate <= m_last_rate;
+    j_level <= m_level;
+    j_choose_a <= choose_a;
+    j_choose_b <= choose_b;
     candidate <= (m_level != 14'd0);
     magnitude_j <= m_magnitude;
     sign_j <= m_sign;
     row_j <= m_row;
     col_j <= m_col;
   end
+
+  assign rate_a = j_rate[j_choose_a];
+  assign rate_b = j_last_rate[j_choose_b];
+  assign level_a = j_level - {13'd0, j_choose_a};
+  assign level_b = j_level - {13'd0, j_choose_b};
 
 endmodule

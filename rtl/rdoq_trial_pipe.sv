@@ -282,14 +282,26 @@ module rdoq_trial_pipe #(
   // STEP AND LAMBDA
   // The lanes take step and lambda from registers rather than from the header
   // slots, because the slot multiplexer ahead of their multipliers costs too much.
+  // Lambda is held in one copy for each of the four rates that a lane
+  // multiplies by it: one register for all of them drove every multiplier
+  // across the lane through a tree of buffers.
   logic [15:0] p2_step;                      // word in P3
   logic [15:0] p3_step;                      // word in S
-  logic [23:0] s_lambda;                     // word in M
+  logic [3:0][23:0] s_lambda;                // word in M, one copy for each rate
 
   always_ff @(posedge back_clk) begin
     p2_step <= header_step[p1_control.slot];
     p3_step <= p2_step;
-    s_lambda <= header_lambda[p3_control.slot];
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_lambda
+    rdoq_reg_copy #(
+      .WIDTH (24)
+    ) u_copy (
+      .clk (back_clk),
+      .d   (header_lambda[p3_control.slot]),
+      .q   (s_lambda[c])
+    );
   end
 
   // Q1 TO Q3 QUANTIZER
