@@ -121,12 +121,42 @@ foreach {east_x east_bottom} [lrange $column_edges 0 end-2] {west_x west_bottom}
   $blockage setSoft
 }
 
+# M5 STRAPS
+# pdn.tcl draws a VDD and VSS pair of M5 straps every pitch from the core's west edge. The north
+# and south pins are on M5 too, and on route-10 the three report pins that fell under a pair
+# left 20 of the router's last 26 violations, so those pins step past the pairs.
+set m5_strap_offset 0.04
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 4.32
+set m5_strap_clearance 0.096
+
+proc clear_of_straps {x} {
+  global core_margin m5_strap_offset m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_clearance
+  set first [expr {$core_margin + $m5_strap_offset}]
+  set span [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+  set pair [expr {floor(($x - $first) / $m5_strap_pitch)}]
+  foreach index [list [expr {$pair - 1}] $pair [expr {$pair + 1}]] {
+    set left [expr {$first + $index * $m5_strap_pitch - $m5_strap_clearance - 0.012}]
+    set right [expr {$first + $index * $m5_strap_pitch + $span + $m5_strap_clearance + 0.012}]
+    if {$x > $left && $x < $right} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # PINS
 # Every pin is placed on a track by hand, so the report pins match across copies.
 proc place_edge_pins {pins layer edge start step} {
   global die_width die_height
   set position $start
   foreach pin $pins {
+    if {$edge in {north south}} {
+      while {![clear_of_straps $position]} {
+        set position [expr {$position + $step}]
+      }
+    }
     switch $edge {
       west  { set location [list 0 $position]; set size {0.240 0.024} }
       east  { set location [list $die_width $position]; set size {0.240 0.024} }
@@ -175,7 +205,7 @@ place_edge_pins $level_pins M4 east [on_track 1.0] $level_pitch
 
 set report_out_pins [concat report_out_valid report_out_ready [bus report_out_data 32]]
 set report_in_pins [concat report_in_valid report_in_ready [bus report_in_data 32]]
-set report_x [on_track [expr {($sram_west - $macro_halo - [llength $report_out_pins] * $pin_pitch) / 2}]]
+set report_x [on_track [expr {($sram_west - $macro_halo - ([llength $report_out_pins] + 4) * $pin_pitch) / 2}]]
 place_edge_pins $report_out_pins M5 north $report_x $pin_pitch
 place_edge_pins $report_in_pins M5 south $report_x $pin_pitch
 

@@ -14,8 +14,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 stripes every 4.32 um. At 2.16 um their M2 to M5 via stacks on every rail
 # caused a third of the violations left after detailed routing (M3 spacing to
-# the stack's landing pads), while IR drop read 0.82% of the 3% allowed.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.04
+# the stack's landing pads), while IR drop read 0.82% of the 3% allowed. The floorplan sets their
+# pitch and offset, and keeps the north and south pins clear of them.
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+  -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.16 -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.43 -starts_with POWER \
