@@ -794,3 +794,124 @@ say what each run decided.
      -
      -
      - closure.rst
+   * - route-10
+     - 04c1815, route-9's global routes, flow 228b308, no bound on the passes, 11 threads
+     - detailed route (stopped in its eighth pass after 2 h 54 min, 27.4 GB; no database written)
+     -
+     -
+     -
+     -
+     - 18,814, 2,343, 1,406, 56, 27, 26 and 26 after the first seven passes
+     -
+     -
+     - closure.rst
+   * - ci-10
+     - 04c1815, clean clone of 228b308, empty HOME, 4 cores beside route-10
+     - ``.ci/run``: 6 of 6 steps passed (31 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - array-9
+     - 04c1815, route-9 after the ECO (release 1.2), 1 thread
+     - ``make check-array``: two stacked copies timed flat across the seam (5 minutes)
+     - +199.1 at the seam
+     -
+     - +46.4 at the seam
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - synth-12
+     - f8269af, rates and levels picked after the J registers, lambda in four copies, 2 threads
+     - synthesis (8 minutes)
+     - +3.8
+     - 0.0
+     - -12.4
+     -
+     -
+     - 71,852
+     - 9,232
+     - closure.rst
+   * - place-12
+     - f8269af, synth-12, 4 threads
+     - placement (28 minutes with the floorplan)
+     - +10.6
+     - 0.0
+     -
+     - 0
+     -
+     - 74,743
+     - about 10,450
+     - closure.rst
+   * - cts-17
+     - f8269af, place-12, 4 threads
+     - clock tree and repair (231 hold buffers; 7 late gates against 28)
+     - -3.8
+     - -0.018
+     - +10.0
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - route-11 global
+     - f8269af, cts-17, 4 threads
+     - global routing, hold repair with delay cells (980; 40 minutes with the tree)
+     - -37.4
+     - -6.718
+     - +8.9
+     - 0
+     -
+     -
+     - about 10,775
+     - closure.rst
+   * - place-13
+     - f8269af, synth-12, floorplan 0a32f3b (report pins clear of the M5 straps), 2 threads
+     - placement
+     - -6.0
+     - -0.015
+     -
+     - 0
+     -
+     - 75,221
+     - about 10,640
+     - closure.rst
+   * - cts-18
+     - f8269af, place-13, 2 threads
+     - clock tree and repair (238 hold buffers; 84 late gates)
+     - -27.8
+     - -1.373
+     - +9.6
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - route-12 global
+     - f8269af, cts-18, 2 threads
+     - global routing, hold repair with delay cells (1,008; 1 h 26 min from the floorplan)
+     - -56.8
+     - -10.965
+     - +9.7
+     - 0
+     -
+     -
+     - about 11,000
+     - closure.rst
+   * - route-11
+     - f8269af, route-11 global, flow 506d30d (seven passes), 14 threads
+     - detailed route (stopped at 70% of its sixth pass, 20 violations then, after 2 h 47 min, 28.5 GB; no database written)
+     -
+     -
+     -
+     -
+     - 19,728, 2,381, 1,456, 89 and 23 after the first five passes
+     -
+     -
+     - closure.rst

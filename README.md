@@ -26,6 +26,17 @@ signoff-6 judged it. It is release 1.2 (see Release). Unless a row says
 otherwise, the figures below are signoff-6's or the project checks' on this
 database, and runs/closure.rst records the runs behind them.
 
+Since release 1.2 the RTL has changed (commit f8269af, for the setup misses)
+and the floorplan with it (commit 0a32f3b, report pins clear of the M5
+straps), and the detailed route is bounded at seven passes instead of
+three. No database of this commit has been routed in detail: route-10
+(route-9's global routes) and route-11 (the new RTL, the old pins) were
+stopped in their eighth and sixth passes at 26 and 23 router violations,
+most of them at the report pins that the floorplan change moves, and wrote
+no database. Route-12 global, this commit's flow to global routing, waits
+for its detailed route. The figures in this README are release 1.2's unless
+they name another run.
+
 Release 1.1 (signoff-4) was judged on a database whose wires the ECO had
 rewritten by mistake: the ECO's hold step extracted parasitics and then
 wrote its database, and extraction reorders every routed net's wire
@@ -52,10 +63,22 @@ from a report in its commit.
   check flagged; the rtl checks of signoff-3 to signoff-6 find no
   difference.
 
-No cycle moved at the ports in either change: all twelve bench runs trace
-the same port values cycle for cycle. Sign-off's lock, design, bench,
-coverage and mutants checks pass on the current RTL and bench (signoff-6,
-with its own draw: 27 of 30 mutants caught and 19 of 20 in control logic).
+- f8269af: signoff-6's 25 setup misses all ended in the lane, on its rate
+  and level registers behind the choice's select (192 gates through 30
+  buffers) and on the lambda products behind one lambda register that fed
+  all eight multipliers. The rates and levels are now picked after the J
+  registers, whose readers have over 500 ps to spare, and lambda is held in
+  one copy for each rate. On global routes setup went from -48.3 to
+  -37.4 ps and TNS from 9.3 to 6.7 ns (route-11 global against route-9
+  global).
+
+No cycle moved at the ports in any of these changes: all twelve bench runs
+trace the same port values cycle for cycle. Sign-off's lock, design, bench,
+coverage and mutants checks pass on the current RTL and bench (run on
+f8269af with sign-off 1.6d; on the release's RTL, signoff-6 caught 27 of 30
+mutants and 19 of 20 in control logic, and the new RTL's run left the same
+four survivors). The equivalence and rtl checks need a routed database of
+the new RTL and have not run on it.
 The die is 207.36 x 129.6 um, 26,874 um2, which the 54% starting
 utilization gives on whole 10.8 um strap pitches.
 
@@ -115,14 +138,16 @@ Closed:
   design review (doc/design_review.rst) and the integration notes
   (doc/integration.rst).
 - The bit-exact reference model (model/) and its self-checks.
-- The full RTL (rtl/) at one lane, with the gating change of 04c1815.
+- The full RTL (rtl/) at one lane, with the gating change of 04c1815 and
+  the lane change of f8269af.
 - The self-checking testbench (tb/): twelve runs pass on the RTL and on the
   final netlist (gatesim), and the four-state check in Icarus (`make
   xcheck`) passes. The report run holds its cycle count under a fixed stall
   pattern (10,819 cycles), which catches the back pipeline's stall mutant.
-- Sign-off's function checks on the current RTL (signoff-6). CI runs them
-  with lock.
-- The rtl check: the final netlist's registers and outputs match the RTL.
+- Sign-off's function checks (lock, design, bench, coverage, mutants) on
+  the current RTL. CI runs them.
+- The rtl check on release 1.2: its final netlist's registers and outputs
+  match the RTL of 04c1815.
 - Hold at SS and FF (+0.7 ps), slew at SS and FF, the clock pin slew at TT
   (53.6 ps) and the clock skew (77.0 ps at SS), on route-9 after the ECO.
 - Idle power: 14.7% of full load on the final netlist with its SPEF
@@ -164,27 +189,30 @@ Closed:
 
 Open:
 
-- Routing, drc and lvs: the detailed route is bounded at three passes.
-  Route-9's took 2 h 00 min at 11 threads and left 1,406 router violations
-  (route-8: 1,300); signoff-6 counts 1,059 routing markers in its tiles,
-  47 drc markers and 34 lvs shorts. Keeping AO222x2 and OA222x2 out took 4%
-  off the first pass and nothing off the third; no master now stands out
-  in the faults charged to cells (0.09 a cell at most), and what is left
-  lies mostly over the register file in the north-west. Running the router
-  again on the routed database does not help: it rerouted the whole die
-  (1,406 to 2,002 violations in 50 minutes) and its next pass changed
-  nothing (runs/closure.rst, Continued detailed route). An unbounded route
-  from the global routes has not been run; route-9's peak of 27.6 GB on
-  this 47 GB machine leaves little room beside it.
-- Setup: -9.6 ps after the ECO. The worst paths run from the lane's
-  distortion registers into its rate registers between clones of the back
-  pipeline's clock gate, whose clocks arrive 57 ps apart (307.8 against
-  250.7 ps at SS on the worst path); the cells left on those paths are SLVT
-  or have no faster flavour. Slowing the capture side's clock buffers by
-  one flavour gained 0.7 ps more in a trial, but the timer's state in that
-  session went stale, so the pass was not kept. The ECO does not resize,
-  since a reroute after resizing sent route-8's router to 858,964
-  violations.
+- Routing, drc and lvs on the release: route-9's three bounded passes left
+  1,406 router violations; signoff-6 counts 1,059 routing markers in its
+  tiles, 47 drc markers and 34 lvs shorts. Route-10 let the router go on
+  from route-9's global routes: its fourth pass, the first that works only
+  where violations are, took 1,406 to 56, and the seventh ended at 26. Of
+  those, 20 lay between report pins 5, 14 and 23 and the M5 supply straps
+  they shared an x with, which no pass can clear; the run was stopped in
+  its eighth pass and wrote no database (runs/closure.rst, Route-10). The
+  route is now bounded at seven passes, and the floorplan steps the north
+  and south pins past the strap pairs (commit 0a32f3b). Route-11 (the new
+  RTL, the old pins) reached 23 after five passes, 11 of them at the same
+  report pins and 8 on the register file's gated clock nets, and was
+  stopped in its sixth pass for the session's end. The register file's
+  clock nets, two SRAM pin edges and the M3 rail spacings have no fix yet.
+- Setup: -9.6 ps after the ECO on the release. Every one of signoff-6's 25
+  misses ended in the lane: on the rate and level registers behind the
+  choice's select, which fanned out to 192 gates through 30 buffers, and
+  on the lambda products behind one lambda register that fed all eight
+  multipliers. Commit f8269af picks the rates and levels after the J
+  registers and holds lambda in four copies (see RTL). Route-11 global read
+  -37.4 ps against route-9 global's -48.3 ps, but route-12 global, the same
+  RTL with the pin change on 2 threads, read -56.8 ps on the cost
+  registers behind the pick that is left, so the run-to-run spread at
+  global routing is as large as the change's gain and is not settled.
 - Hold cells: route-9 carries 1,378 (route-8: 527), 540 of them straight on
   scan inputs, because neighbouring chain flops sit on branches that arrive
   apart at FF. They raise utilization after global routing to 60.6%.
@@ -205,20 +233,20 @@ Open:
   rebuffering on a routed database stops with RSZ-0074, and its Vt swaps
   drop the wires of the cells they change, which the ECO works round by
   making the swaps itself.
-- `make signoff` has not run end to end from a clean checkout. Route-9's
-  stages ran one by one in this checkout: synthesis 5 minutes, floorplan
-  and placement 17 minutes and the tree 25 minutes at 8 threads, global
-  routing 17 minutes at 8, detailed routing 2 h 00 min at 11, the ECO about
-  10 minutes at 8, finishing and GDS 3 minutes, and sign-off 40 to
-  60 minutes: about 4 h in all.
+- `make signoff` has not run end to end from a clean checkout. Stage by
+  stage it takes about 4 h 40 min: synthesis 5 minutes, floorplan and
+  placement 17 minutes and the tree 25 minutes at 8 threads, global
+  routing 17 minutes at 8, detailed routing about 2 h 40 min at 11 to 14
+  for its seven passes, the ECO about 10 minutes, finishing and GDS
+  3 minutes, and sign-off 40 to 60 minutes.
 - CI ends at global placement. `.ci/run` from a clean clone of commit
-  0c65e8c with an empty HOME, at its default of 8 cores beside a router
-  trial of 6 threads, passed 6 of 6 steps in 28.5 minutes (synthesis 470 s,
-  floorplan and global placement 1,082 s, early sign-off 159 s, placed
-  database 127 s, floorplan and scan 26 s, with the function checks
-  alongside in 594 s); a clean clone of 5e6006b on an otherwise idle
-  machine took 25.4 minutes. The 20 minutes aimed at are not reached:
-  global placement alone takes about 15 minutes.
+  228b308 with an empty HOME, at 4 cores beside a detailed route on 11
+  threads, passed 6 of 6 steps in 31 minutes; on 0c65e8c at its default of
+  8 cores it took 28.5 minutes, and on an otherwise idle machine 25.4. The
+  20 minutes aimed at are not reached: global placement alone takes about
+  15 minutes. The CI steps on the current RTL and floorplan were run one by
+  one in their build folders and pass; `.ci/run` itself has not been run
+  on this commit.
 - DRC across the seam between stacked copies is not checked, and the
   north-edge supply rail reaches 23 nm past the die in the GDS.
 
@@ -259,7 +287,7 @@ Test command (what CI runs): `make ci`
 | `make xcheck` | the four-state reset check in Icarus |
 | `make synth` | ORFS synthesis, cells by unit in build/synth/stat.txt |
 | `make floorplan`, `make gpl`, `make place` | the floorplan, global placement with the scan swap, gate clones and scan chains, and the repaired, legalized placement |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (Vt swaps in place, with every wire kept: setup at SS, then the registers of failing paths, slew and hold at SS and FF), fill with final views and SPEF, and the GDS. Detailed routing is bounded at three passes (`ROUTE_PASSES` sets another bound). The ECO stage stands between routing and finishing; `ECO=0` finishes the routed database as it is |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (Vt swaps in place, with every wire kept: setup at SS, then the registers of failing paths, slew and hold at SS and FF), fill with final views and SPEF, and the GDS. Detailed routing is bounded at seven passes (`ROUTE_PASSES` sets another bound). The ECO stage stands between routing and finishing; `ECO=0` finishes the routed database as it is |
 | `make drc-map` | the detailed router's violations (DRC_REPORT, the last pass by default) drawn over the placement, with counts by what they touch |
 | `make check-floorplan`, `make check-place` | the floorplan, scan-chain and placed-database checks, on the placement or (`CHECK_STAGE=gpl`) the global placement |
 | `make check-clock`, `make check-cells` | insertion delay and skew at SS and FF, and the SLVT share, on the final database |
