@@ -201,7 +201,7 @@ Open:
   and south pins past the strap pairs (commit 0a32f3b). Route-11 (the new
   RTL, the old pins) reached 23 after five passes, 11 of them at the same
   report pins and 8 on the register file's gated clock nets, and was
-  stopped in its sixth pass for the session's end. The register file's
+  stopped in its sixth pass for lack of time. The register file's
   clock nets, two SRAM pin edges and the M3 rail spacings have no fix yet.
 - Setup: -9.6 ps after the ECO on the release. Every one of signoff-6's 25
   misses ended in the lane: on the rate and level registers behind the
