@@ -88,20 +88,38 @@ $(ROUTE_ODB): $(STAMPS)/route.sum
 	PNR_DIR=$(PNR_DIR) $(if $(ROUTE_PASSES),ROUTE_PASSES=$(ROUTE_PASSES)) \
 	    openroad -exit -threads $(NUM_CORES) flow/route_detail.tcl > $(PNR_DIR)/5_route.log 2>&1
 
+# LAST ROUTER VIOLATIONS
+# The nets named in the detailed route's last report lose their wires and are
+# routed again around the rest (flow/route_fix.tcl). A clean route passes
+# through unchanged. The stage is left out of the chain unless ROUTE_FIX=1:
+# its first pass visits every tile of the design, about 40 minutes here.
+ROUTE_FIX ?= 0
+ROUTE_FIX_ODB := $(PNR_DIR)/5_route_fix.odb
+ECO_INPUT_ODB := $(if $(filter 1,$(ROUTE_FIX)),$(ROUTE_FIX_ODB),$(ROUTE_ODB))
+STAGE_INPUTS_route-fix := $(ROUTE_ODB) flow/route_fix.tcl flow/settings.tcl --text "passes $(ROUTE_FIX_PASSES)"
+
+.PHONY: route-fix
+route-fix: $(ROUTE_FIX_ODB)
+
+$(STAMPS)/route-fix.sum: | $(ROUTE_ODB)
+$(ROUTE_FIX_ODB): $(STAMPS)/route-fix.sum
+	PNR_DIR=$(PNR_DIR) $(if $(ROUTE_FIX_PASSES),ROUTE_FIX_PASSES=$(ROUTE_FIX_PASSES)) \
+	    openroad -exit -threads $(NUM_CORES) flow/route_fix.tcl > $(PNR_DIR)/5_route_fix.log 2>&1
+
 # TIMING ECO ON THE ROUTED DATABASE
 ECO_ODB := $(PNR_DIR)/5_eco.odb
-STAGE_INPUTS_eco := $(ROUTE_ODB) $(SDC) flow/eco.tcl flow/settings.tcl flow/read_liberty.tcl
+STAGE_INPUTS_eco := $(ECO_INPUT_ODB) $(SDC) flow/eco.tcl flow/settings.tcl flow/read_liberty.tcl
 
 .PHONY: eco
 eco: $(ECO_ODB)
 
-$(STAMPS)/eco.sum: | $(ROUTE_ODB)
+$(STAMPS)/eco.sum: | $(ECO_INPUT_ODB)
 $(ECO_ODB): $(STAMPS)/eco.sum
-	ECO_STEP=setup SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	ECO_STEP=setup ROUTE_DB=$(ECO_INPUT_ODB) SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_setup.log 2>&1
-	ECO_STEP=apply SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	ECO_STEP=apply ROUTE_DB=$(ECO_INPUT_ODB) SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_apply.log 2>&1
-	ECO_STEP=hold SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
+	ECO_STEP=hold ROUTE_DB=$(ECO_INPUT_ODB) SDC_FILE=$(SDC) PNR_DIR=$(PNR_DIR) \
 	    openroad -exit -threads $(NUM_CORES) flow/eco.tcl > $(PNR_DIR)/5_eco_hold.log 2>&1
 
 # FILL, FINAL VIEWS AND EXTRACTION
@@ -109,7 +127,7 @@ $(ECO_ODB): $(STAMPS)/eco.sum
 # wire, so the routing, drc and lvs results of the route stand. ECO=0
 # finishes the routed database as it is, as route-4 to route-8 were.
 ECO ?= 1
-ROUTED_ODB := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTE_ODB))
+ROUTED_ODB := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ECO_INPUT_ODB))
 FINAL_ODB := $(PNR_DIR)/6_final.odb
 STAGE_INPUTS_finish := $(ROUTED_ODB) $(SDC) flow/finish.tcl flow/settings.tcl flow/read_liberty.tcl
 
