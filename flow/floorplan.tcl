@@ -90,6 +90,10 @@ set column_x [expr {$die_width - $core_margin - $sram_width}]
 # Columns step by whole M5 stripe pitches, so every SRAM edge sits at the same place in the stripe
 # pattern, clear of the stripes. pdngen drops the M4 to M5 vias of a stripe along an SRAM edge.
 set column_step [expr {4.32 * ceil(($sram_width + $channel_width) / 4.32)}]
+# Stacked SRAMs keep a gap between them. Abutted, the lowest output pin of the upper SRAM (M4, 48 nm
+# above its south edge) sat 48 nm from the M4 obstruction of the SRAM below, and on route-13 those
+# two spots were the router's last two violations. Ten M4 pitches keep the pins on the same tracks.
+set stack_gap 0.48
 set sram_layout {}
 set column_edges {}
 foreach column [list \
@@ -99,6 +103,9 @@ foreach column [list \
     [list $cdf_range 42.0 $cdf_misc 21.6]] {
   set top $die_height
   foreach {name height} $column {
+    if {$top < $die_height} {
+      set top [expr {$top - $stack_gap}]
+    }
     set top [expr {$top - $height}]
     place_macro -macro_name $name -location [list $column_x $top] -orientation R0 -exact
     lappend sram_layout $name $column_x $top

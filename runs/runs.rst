@@ -915,3 +915,25 @@ say what each run decided.
      -
      -
      - closure.rst
+   * - route-13
+     - f8269af, route-12 global, flow 0a32f3b (seven passes), 14 threads
+     - detailed route, seven passes, 3 h 14 min, 29.6 GB at most; the database was kept in the build cache only and is lost with the machine
+     -
+     -
+     -
+     -
+     - 18,849, 2,358, 1,575, 31, 5, 5 and 2 after the seven passes
+     -
+     -
+     - closure.rst
+   * - route-13 fix
+     - f8269af, route-13, flow fe6040c (route-fix stage), 14 threads
+     - detailed route of the nets in route-13's last report (stopped after its first pass, 33.7 min; no database written)
+     -
+     -
+     -
+     -
+     - 1,165 after the first pass
+     -
+     -
+     - closure.rst
