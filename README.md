@@ -29,13 +29,13 @@ database, and runs/closure.rst records the runs behind them.
 Since release 1.2 the RTL has changed (commit f8269af, for the setup misses)
 and the floorplan with it (commit 0a32f3b, report pins clear of the M5
 straps), and the detailed route is bounded at seven passes instead of
-three. No database of this commit has been routed in detail: route-10
-(route-9's global routes) and route-11 (the new RTL, the old pins) were
-stopped in their eighth and sixth passes at 26 and 23 router violations,
-most of them at the report pins that the floorplan change moves, and wrote
-no database. Route-12 global, this commit's flow to global routing, waits
-for its detailed route. The figures in this README are release 1.2's unless
-they name another run.
+three. Route-13, this RTL and floorplan through the seven passes, ended
+with 2 router violations, both where the lowest output pin of an SRAM sat
+48 nm above the M4 obstruction of the SRAM stacked below it. Its database
+was kept only in the build cache and was lost with the machine before its
+ECO, finishing and sign-off ran. Stacked SRAMs now stand 0.48 um apart
+(commit c8ecd00), and route-14 rebuilds the flow with that floorplan. The
+figures in this README are release 1.2's unless they name another run.
 
 Release 1.1 (signoff-4) was judged on a database whose wires the ECO had
 rewritten by mistake: the ECO's hold step extracted parasitics and then
@@ -201,8 +201,10 @@ Open:
   and south pins past the strap pairs (commit 0a32f3b). Route-11 (the new
   RTL, the old pins) reached 23 after five passes, 11 of them at the same
   report pins and 8 on the register file's gated clock nets, and was
-  stopped in its sixth pass for lack of time. The register file's
-  clock nets, two SRAM pin edges and the M3 rail spacings have no fix yet.
+  stopped in its sixth pass for lack of time. Route-13 (the new RTL and
+  pins) ran all seven passes and ended at 2 violations, the two SRAM pin
+  edges that the stacking gap of commit c8ecd00 moves apart; the register
+  file's clock nets were cleared in its sixth and seventh passes.
 - Setup: -9.6 ps after the ECO on the release. Every one of signoff-6's 25
   misses ended in the lane: on the rate and level registers behind the
   choice's select, which fanned out to 192 gates through 30 buffers, and
@@ -244,9 +246,8 @@ Open:
   threads, passed 6 of 6 steps in 31 minutes; on 0c65e8c at its default of
   8 cores it took 28.5 minutes, and on an otherwise idle machine 25.4. The
   20 minutes aimed at are not reached: global placement alone takes about
-  15 minutes. The CI steps on the current RTL and floorplan were run one by
-  one in their build folders and pass; `.ci/run` itself has not been run
-  on this commit.
+  15 minutes. The landing CI run on commit fe6040c passed in 24.8
+  minutes.
 - DRC across the seam between stacked copies is not checked, and the
   north-edge supply rail reaches 23 nm past the die in the GDS.
 
@@ -288,6 +289,7 @@ Test command (what CI runs): `make ci`
 | `make synth` | ORFS synthesis, cells by unit in build/synth/stat.txt |
 | `make floorplan`, `make gpl`, `make place` | the floorplan, global placement with the scan swap, gate clones and scan chains, and the repaired, legalized placement |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (Vt swaps in place, with every wire kept: setup at SS, then the registers of failing paths, slew and hold at SS and FF), fill with final views and SPEF, and the GDS. Detailed routing is bounded at seven passes (`ROUTE_PASSES` sets another bound). The ECO stage stands between routing and finishing; `ECO=0` finishes the routed database as it is |
+| `make route-fix` | with `ROUTE_FIX=1`, the nets named in the detailed route's last report lose their wires and are routed again (`ROUTE_FIX_PASSES`, five by default), and the ECO starts from that database; it fails on a report line it cannot parse and on a net that is not in the database (both seen on hand-made reports) |
 | `make drc-map` | the detailed router's violations (DRC_REPORT, the last pass by default) drawn over the placement, with counts by what they touch |
 | `make check-floorplan`, `make check-place` | the floorplan, scan-chain and placed-database checks, on the placement or (`CHECK_STAGE=gpl`) the global placement |
 | `make check-clock`, `make check-cells` | insertion delay and skew at SS and FF, and the SLVT share, on the final database |
