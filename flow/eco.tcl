@@ -212,6 +212,95 @@ proc try_swap {cell new_master goal_pin goal_kind} {
   return 0
 }
 
+# CLOCK BUFFER SWAPS
+# The buffers from a sink's clock pin up to the first cell that is not a buffer
+proc clock_buffers_above {pin} {
+  set buffers {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return $buffers
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      return $buffers
+    }
+    lappend buffers [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+}
+
+# The registers and SRAMs below a buffer, or "" where a clock gate is below it
+proc clock_sinks_below {buffer_name} {
+  set sinks {}
+  set open_nets [list [get_nets -of_objects [get_pins -of_objects [get_cells $buffer_name] -filter "direction==output"]]]
+  while {[llength $open_nets] > 0} {
+    set open_nets [lassign $open_nets net]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set load_cell [get_cells -of_objects $load]
+      set load_master [get_property $load_cell ref_name]
+      if {[string match BUF* $load_master]} {
+        lappend open_nets [get_nets -of_objects [get_pins -of_objects $load_cell -filter "direction==output"]]
+      } elseif {[get_property $load is_clock] && ![string match ICG* $load_master]} {
+        lappend sinks $load_cell
+      } else {
+        return ""
+      }
+    }
+  }
+  return $sinks
+}
+
+# Makes a clock buffer one flavour slower and keeps it only where the goal
+# property of the goal pin grows, no setup or hold slack of a sink below gets
+# worse than it was or than its margin, and no sink's clock pin becomes later
+# or slower at SS than the latest and slowest clock pin of the design before
+# the clock steps, so insertion delay, skew and clock slew keep their worst
+# figures. Returns 1 when kept, 0 when undone, and -1 when the undo did not
+# give the first value back.
+proc slow_clock_buffer {buffer_name sinks goal_pin goal_property} {
+  set buffer [get_cells $buffer_name]
+  set old_master [get_property $buffer ref_name]
+  set slower [next_flavour $old_master -1]
+  if {$slower eq ""} {
+    return 0
+  }
+  set goal_before [get_property [get_pins $goal_pin] $goal_property]
+  set floors {}
+  foreach sink $sinks {
+    lassign [cell_slacks $sink] setup_before hold_before
+    lappend floors [list [expr {min($setup_before, $::eco_setup_margin)}] [expr {min($hold_before, 0.0)}]]
+  }
+  replace_cell $buffer [lindex [get_lib_cells */$slower] 0]
+  set keep [expr {[get_property [get_pins $goal_pin] $goal_property] > $goal_before}]
+  foreach sink $sinks floor $floors {
+    if {!$keep} {
+      break
+    }
+    lassign [cell_slacks $sink] setup_after hold_after
+    lassign $floor setup_floor hold_floor
+    set sink_clock [get_pins -of_objects $sink -filter "is_clock==1"]
+    if {$setup_after < $setup_floor || $hold_after < $hold_floor
+        || [get_property $sink_clock arrival_max_rise] > $::latest_clock
+        || [get_property $sink_clock slew_max_rise] > $::slowest_clock} {
+      set keep 0
+    }
+  }
+  if {$keep} {
+    puts "ECO clock: $buffer_name $old_master -> $slower for $goal_pin"
+    return 1
+  }
+  # With placement parasitics, a swap and its undo did not give the first
+  # slack back; the clock steps stop if the extracted timing does that.
+  replace_cell $buffer [lindex [get_lib_cells */$old_master] 0]
+  set goal_undone [get_property [get_pins $goal_pin] $goal_property]
+  if {abs($goal_undone - $goal_before) > 0.5} {
+    puts "ECO clock: stopped, $goal_pin read $goal_before ps before $buffer_name was tried and $goal_undone ps after its undo"
+    return -1
+  }
+  return 0
+}
+
 # REPAIR
 if {$step eq "setup"} {
   # The global router watches every master swap once it is loaded; without it
@@ -308,6 +397,101 @@ if {$step eq "setup"} {
   }
   puts "ECO setup: [llength $setup_ends] endpoints under 0 ps, $register_swaps registers made faster,\
     SLVT [format %.2f [expr {100.0 * $slvt / $flavoured}]]% of $flavoured cells"
+
+  # CLOCK SKEW AT THE EARLY SINKS
+  # Every clock buffer is SLVT, so a clock pin can only be made later. On
+  # route-14's global routes the earliest SRAM clock pin came 87 ps before the
+  # latest register, against the 80 ps limit. The buffers above each sink more
+  # than skew_goal ps ahead of the latest one are made slower, lowest first,
+  # up to its clock gate.
+  set skew_goal 77.0
+  set ::latest_clock 0.0
+  set ::slowest_clock 0.0
+  set sink_pins [all_registers -rise_clock clk -clock_pins]
+  foreach pin $sink_pins {
+    set ::latest_clock [expr {max($::latest_clock, [get_property $pin arrival_max_rise])}]
+    set ::slowest_clock [expr {max($::slowest_clock, [get_property $pin slew_max_rise])}]
+  }
+  set early_floor [expr {$::latest_clock - $skew_goal}]
+  set early_sinks {}
+  foreach pin $sink_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $early_floor} {
+      lappend early_sinks [list [get_full_name $pin] $arrival]
+    }
+  }
+  set early_sinks [lsort -real -index 1 $early_sinks]
+  set clock_stopped 0
+  set skew_swaps 0
+  foreach early_sink $early_sinks {
+    set sink_pin [lindex $early_sink 0]
+    foreach buffer_name [clock_buffers_above [get_pins $sink_pin]] {
+      if {$clock_stopped || [get_property [get_pins $sink_pin] arrival_max_rise] >= $early_floor} {
+        break
+      }
+      set sinks [clock_sinks_below $buffer_name]
+      if {$sinks eq ""} {
+        break
+      }
+      while {[get_property [get_pins $sink_pin] arrival_max_rise] < $early_floor} {
+        set result [slow_clock_buffer $buffer_name $sinks $sink_pin arrival_max_rise]
+        if {$result == 1} {
+          incr skew_swaps
+        } else {
+          set clock_stopped [expr {$result < 0}]
+          break
+        }
+      }
+    }
+  }
+  set earliest 1e9
+  foreach pin $sink_pins {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  puts [format "ECO skew: %d sinks more than %.0f ps ahead of the latest at %.1f ps, %d clock buffers made slower,\
+    sinks now %.1f to %.1f ps" [llength $early_sinks] $skew_goal $::latest_clock $skew_swaps $earliest $::latest_clock]
+
+  # SETUP AT THE CAPTURE CLOCK
+  # On route-14's global routes the worst paths launched at about 309 ps and
+  # captured at about 260 ps, between branches of two clones of one gate. The
+  # buffers above the capture register of each path that still misses setup
+  # are made slower, lowest first, up to its clock gate.
+  set capture_swaps 0
+  set capture_ends {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set end_object [[$path_end path] pin]
+    if {[$end_object is_top_level_port]} {
+      continue
+    }
+    set end_pin [get_full_name $end_object]
+    lappend capture_ends [list $end_pin [get_full_name [get_cells -of_objects [get_pins $end_pin]]]]
+  }
+  foreach capture_end $capture_ends {
+    lassign $capture_end end_pin capture
+    set clock_pin [get_pins -of_objects [get_cells $capture] -filter "is_clock==1"]
+    if {$clock_stopped || [llength $clock_pin] != 1} {
+      continue
+    }
+    foreach buffer_name [clock_buffers_above $clock_pin] {
+      if {$clock_stopped || [get_property [get_pins $end_pin] slack_max] >= 0} {
+        break
+      }
+      set sinks [clock_sinks_below $buffer_name]
+      if {$sinks eq ""} {
+        break
+      }
+      while {[get_property [get_pins $end_pin] slack_max] < 0} {
+        set result [slow_clock_buffer $buffer_name $sinks $end_pin slack_max]
+        if {$result == 1} {
+          incr capture_swaps
+        } else {
+          set clock_stopped [expr {$result < 0}]
+          break
+        }
+      }
+    }
+  }
+  puts "ECO capture clock: [llength $capture_ends] endpoints under 0 ps, $capture_swaps clock buffers made slower"
 
   # SLEW AT EVERY CORNER
   # On route-8's extraction, one BUFx10 driving 81 pins missed the slew limit
@@ -501,6 +685,9 @@ set report [open $report_file a]
 puts $report "swapped_cells $swaps"
 if {$step eq "hold"} {
   puts $report "register_swaps $register_swaps"
+  puts $report "skew_swaps $skew_swaps"
+  puts $report "capture_clock_swaps $capture_swaps"
+  puts $report "clock_swaps_stopped $clock_stopped"
   puts $report "slew_swaps $slew_swaps"
   puts $report "hold_swaps $hold_swaps"
 }

@@ -937,3 +937,14 @@ say what each run decided.
      -
      -
      - closure.rst
+   * - route-14 global
+     - f8269af, floorplan c8ecd00, 14 threads, from an empty build folder
+     - global routing, hold repair (1,007 buffers; 29 minutes from synthesis)
+     - -60.4
+     - -10.361
+     - -0.6
+     - 0
+     -
+     -
+     - about 11,000
+     - closure.rst
