@@ -23,7 +23,7 @@ set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}
 # swapped cells had no wire after it, where the routed database had none
 # without), so the setup step only writes its list of swaps, and the apply
 # step makes them on the routed database as it was, with the database's own
-# master swap, which keeps every wire. The hold step then reads SS and FF: it
+# master swap, which keeps every wire. The hold step then reads SS, TT and FF: it
 # makes drivers of pins over the slew limit faster and cells on hold misses
 # slower, each swap kept only where no setup or hold slack through the cell
 # gets worse than it was or than its margin.
@@ -47,7 +47,7 @@ switch $step {
   hold {
     set input_db $pnr_dir/5_eco_setup.odb
     set output_db $pnr_dir/5_eco.odb
-    set ::lib_corners {SS FF}
+    set ::lib_corners {SS TT FF}
   }
   default {
     error "eco: ECO_STEP must be setup, apply or hold, not '$step'"
@@ -79,10 +79,6 @@ proc wire_prints {block} {
 }
 set wires_before [wire_prints [ord::get_db_block]]
 source $flow_dir/read_liberty.tcl
-set ::SIGNOFF_MODE flow
-set ::env(SIGNOFF_MODE) flow
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -111,6 +107,15 @@ if {[llength $::lib_corners] > 1} {
 } else {
   read_spef $spef_in
 }
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints take when they are read. Read before the parasitics, that
+# mean was 7 ps later at FF than sign-off's on route-14, and the ECO saw no
+# hold miss at the 33 west inputs that sign-off found 7.1 ps short.
+set ::SIGNOFF_MODE flow
+set ::env(SIGNOFF_MODE) flow
+set ::clock_tree_built 1
+read_sdc $sdc_file
 
 proc slew_violations {} {
   with_output_to_variable slew_report {report_check_types -max_slew -violators}
@@ -681,6 +686,10 @@ write_db $output_db
 
 # REPORTS
 # The same extraction times the result, since no wire has changed.
+# After the clock buffer swaps on route-14, the timer's worst slack read
+# -434.4 ps while its path report and a new session read -23.2 ps, so every
+# delay is found again before the figures.
+sta::delays_invalid
 set report [open $report_file a]
 puts $report "swapped_cells $swaps"
 if {$step eq "hold"} {
