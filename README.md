@@ -11,38 +11,30 @@ on a report chain. Eight copies stand in a column, one per tile column of
 4K60 10-bit 4:2:0. doc/integration.rst gives what the encoder core needs to
 place, power, clock and time that column.
 
-![Routed and filled rdoq (run route-9, after the ECO of commit b2d7bcd): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
+![Routed and filled rdoq (run route-14, after the ECO of commit 13cb6a8): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
 
 The design has one lane (`LANES = 1`, chosen from the first synthesis),
-about 71,500 standard cells after synthesis and six SRAM macros on a
+about 71,100 standard cells after synthesis and six SRAM macros on a
 207.36 x 129.6 um die. **It is not signed off.** The current database is
-route-9: the RTL of commit 04c1815, the flow of commit 8553c9f to the
-detailed route (AO222x2 and OA222x2 kept out, the SRAM clock pins aimed
-10 ps ahead, the own clock tree, three bounded detailed-route passes that
-leave 1,406 router violations), then the timing ECO of commit b2d7bcd: Vt
-swaps in place for setup, slew and hold, and registers of failing paths
-made faster, with every wire kept as routed. The whole sign-off run
-signoff-6 judged it. It is release 1.2 (see Release). Unless a row says
-otherwise, the figures below are signoff-6's or the project checks' on this
-database, and runs/closure.rst records the runs behind them.
+route-14: the RTL of commit f8269af and the flow of commit c8ecd00 to the
+detailed route (stacked SRAMs 0.48 um apart, seven detailed-route passes
+that end with no violation), then the timing ECO of commit 13cb6a8 (eco-2):
+Vt swaps in place for setup, slew and hold, the registers of failing paths
+made faster, and clock buffers made slower above the earliest clock pins and
+above the capture registers of failing paths, with every wire kept as
+routed. The whole sign-off run signoff-8 judged it, and it is release 1.3
+(see Release). Unless a row says otherwise, the figures below are
+signoff-8's or the project checks' on this database, and runs/closure.rst
+records the runs behind them.
 
-Since release 1.2 the RTL has changed (commit f8269af, for the setup misses)
-and the floorplan with it (commit 0a32f3b, report pins clear of the M5
-straps), and the detailed route is bounded at seven passes instead of
-three. Route-13, this RTL and floorplan through the seven passes, ended
-with 2 router violations, both where the lowest output pin of an SRAM sat
-48 nm above the M4 obstruction of the SRAM stacked below it. Its database
-was kept only in the build cache and was lost with the machine before its
-ECO, finishing and sign-off ran. Stacked SRAMs now stand 0.48 um apart
-(commit c8ecd00), and route-14 rebuilds the flow with that floorplan. The
-figures in this README are release 1.2's unless they name another run.
+Routing, drc and lvs pass on route-14, for the first time. Setup at SS
+(-23.2 ps), hold at FF (-2.0 ps) and the clock pin slew at TT (84.7 ps on
+13 pins) are open; see What is closed and what is open.
 
 Release 1.1 (signoff-4) was judged on a database whose wires the ECO had
 rewritten by mistake: the ECO's hold step extracted parasitics and then
 wrote its database, and extraction reorders every routed net's wire
-path. That, not the router, gave signoff-4's Min_Area, Corner_Spacing and
-V1 enclosure markers by the thousand and its 11 wires missing from the
-GDS. The ECO now extracts only in a step that writes no database, and
+path. The ECO now extracts only in a step that writes no database, and
 checks every net's wire path against the routed database's (commit
 f1f88a9; runs/closure.rst, Route-9's wires after the ECO).
 
@@ -77,8 +69,11 @@ trace the same port values cycle for cycle. Sign-off's lock, design, bench,
 coverage and mutants checks pass on the current RTL and bench (run on
 f8269af with sign-off 1.6d; on the release's RTL, signoff-6 caught 27 of 30
 mutants and 19 of 20 in control logic, and the new RTL's run left the same
-four survivors). The equivalence and rtl checks need a routed database of
-the new RTL and have not run on it.
+four survivors). On route-14, signoff-8's equiv and rtl checks pass on the
+new RTL: 169 of 169 outputs and every register's clock and reset proved
+equal, 10,042 of 10,068 registers' next states proved, and no difference in
+64 random runs. Signoff-8 caught 28 of 30 mutants and 19 of 20 in control
+logic.
 The die is 207.36 x 129.6 um, 26,874 um2, which the 54% starting
 utilization gives on whole 10.8 um strap pitches.
 
@@ -86,18 +81,18 @@ utilization gives on whole 10.8 um strap pitches.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -9.6 ps in func, 25 endpoints, 0.117 ns in all (signoff-6; -13.3 ps with the ECO's Vt swaps alone, signoff-5; -75.7 ps before the ECO on the flow's extraction); shift met | missed |
-| hold at SS and FF | slack >= 0 | +0.7 ps at FF (signoff-6) | met |
-| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-6; every bench run also passes on the final netlist, gatesim) | met |
-| SLVT share of cells | <= 28% | 26.26% of 77,178 cells (`make check-cells`) | met |
-| clock insertion delay | <= 350 ps | 328.6 ps at SS, 222.5 ps at FF, latest register from the clk pin (`make check-clock`) | met |
-| clock skew | <= 80 ps | 77.0 ps at SS (251.6 to 328.6 ps, SRAM pins included) and 43.6 ps at FF (`make check-clock`) | met |
-| clock pin slew at TT | <= 60 ps | 53.6 ps at most (signoff-6, clocks) | met |
-| slew at SS and FF | <= 320 ps | met (signoff-6, electrical) | met |
-| idle standard-cell power against full load | <= 15% | 14.7% on the final netlist with its SPEF, TT: idle 2.204 mW against load 14.996 mW, of which the tree 1.605 mW idle (`make idle-power`) | met |
-| starting utilization | 54% | 53.7% at the floorplan, 60.6% after global routing (route-9 global) | met |
-| static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 59.9 mW (signoff-6) | met |
-| cells (planned 72,000, limit 108,000) | | 70,752 synthesized (sign-off's count of synth-11; 71,492 by the flow's count), 77,178 in the final database without taps and fill (`make check-cells`) | within the limit |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -23.2 ps in func, 53 endpoints, 0.597 ns in all (signoff-8; -31.4 ps before the ECO on the ECO's extraction, -60.4 ps on route-14's global routes); shift met | missed |
+| hold at SS, TT and FF | slack >= 0 | -2.0 ps at FF on 14 west inputs into the ingress skid registers, 8.4 ps in all (signoff-8); TT and SS met | missed |
+| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-8; every bench run also passes on the final netlist, gatesim) | met |
+| SLVT share of cells | <= 28% | 24.70% of 77,969 cells (`make check-cells`) | met |
+| clock insertion delay | <= 350 ps | 334.6 ps at SS, 223.7 ps at FF, latest register from the clk pin (`make check-clock`) | met |
+| clock skew | <= 80 ps | 73.7 ps at SS (260.9 to 334.6 ps, SRAM pins included) and 45.9 ps at FF (`make check-clock`); 84.8 ps at SS before the ECO | met |
+| clock pin slew at TT | <= 60 ps | 84.7 ps, 13 of 9,995 pins over, on two leaf nets of the trial buffer SRAM pin gates (signoff-8, clocks) | missed |
+| slew at SS and FF | <= 320 ps | 312.7 ps at most, at SS (signoff-8, electrical) | met |
+| idle standard-cell power against full load | <= 15% | 13.5% on the final netlist of route-14 after eco-1 with its SPEF, TT: idle 2.043 mW against load 15.143 mW, of which the tree 1.461 mW idle (`make idle-power`) | met |
+| starting utilization | 54% | 53.7% at the floorplan, 60.9% after global routing (route-14 global) | met |
+| static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 60.1 mW (signoff-8) | met |
+| cells (planned 72,000, limit 108,000) | | 71,115 synthesized (sign-off's count), 77,969 in the final database without taps and fill (`make check-cells`) | within the limit |
 | outline | height whole 10.8 um pitches, width 1.6 times | 129.6 um = 12 pitches, 207.36 um | met |
 
 The planned size was first estimated at 54,000 cells, before any synthesis;
@@ -107,28 +102,28 @@ timing.
 
 ## Sign-off
 
-signoff-6 (`signoff run signoff/rdoq.toml --record -j 4`, 60 minutes, in
-the project folder at commit b2d7bcd with its constraints, bench and open
-items, sign-off version 1.6d) judged the routed, filled GDS of route-9
-after the ECO in the func and shift modes at SS, TT and FF:
+signoff-8 (`signoff run signoff/rdoq.toml --record -j 10`, 14 minutes, in
+the project folder at commit 13cb6a8's flow with the pending rows of
+release 1.2, sign-off version 1.6d) judged the routed, filled GDS of
+route-14 after eco-2 in the func and shift modes at SS, TT and FF:
 
-    SIGNOFF OPEN rdoq (not signed off): 24 passed; open: routing, drc, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rdoq (not signed off): 23 passed; failed: routing, drc, lvs, clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing, drc and lvs failed only because their pending rows had nothing
+left to cover, so those rows are now removed, and the clock slew miss is
+listed. signoff-9 (the same run on the same database with the new pending
+rows) gives the verdict below.
 
 | check | result |
 | --- | --- |
-| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 27 of 30 mutants caught and 19 of 20 in control logic |
-| gatesim, equiv, rtl, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared; rtl: 169 of 169 outputs and every register's clock proved equal to the RTL, 9,948 of 9,974 registers' next states proved and no difference in 64 random runs) |
-| placement, macros, grid, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions, electrical, goals | pass |
-| routing | open: 1,059 markers in the sign-off's tiles, most M2 end-of-line keep-out (270), M3 spacing (235) and M4 end-of-line keep-out (132), 56 short markers between 53 pairs of nets; no opens. The router's own count after its third pass is 1,406 |
-| drc | open: 47 markers in four rules (M4.AUX.3 12, M4.S.1 10, M4.S.2 12, V4.S.1-2-3 13) on 55 of 273 windows, where the router left violations; the GDS holds every wire of the database |
-| lvs | open: 34 shorts where the router left them; no opens |
-| slack | open: setup -9.6 ps in func at SS (25 endpoints, 0.117 ns); hold met at +0.7 ps |
-
-Every miss is on signoff/pending with its figures, so the verdict is OPEN,
-not FAIL. signoff-5, on the same wires before the register swaps, read the
-same routing, drc and lvs results and -13.3 ps. Route-8 (signoff-3) had 913
-routing markers, 47 drc markers in five rules and 32 lvs shorts, so what is
-left is what the bounded detailed route leaves, on both.
+| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 28 of 30 mutants caught and 19 of 20 in control logic |
+| gatesim, equiv, rtl, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared; rtl: 169 of 169 outputs proved equal to the RTL, 10,042 of 10,068 registers' next states proved and no difference in 64 random runs) |
+| placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, electrical, goals | pass |
+| routing | pass: 0 violations, 0 shorts, 0 of 78,735 signal nets open |
+| drc | pass: no marker outside the 16 rules that stock blocks break too, on 55 of 273 windows; the GDS holds every wire and cell of the database |
+| lvs | pass: no short, no open, every port labelled (ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the cells' pins) |
+| clocks | open: 84.7 ps of clock pin slew at TT against 60 ps, 13 of 9,995 pins |
+| slack | open: setup -23.2 ps in func at SS (53 endpoints, 0.597 ns); hold -2.0 ps at FF (14 endpoints) |
 
 ## What is closed and what is open
 
@@ -146,101 +141,108 @@ Closed:
   pattern (10,819 cycles), which catches the back pipeline's stall mutant.
 - Sign-off's function checks (lock, design, bench, coverage, mutants) on
   the current RTL. CI runs them.
-- The rtl check on release 1.2: its final netlist's registers and outputs
-  match the RTL of 04c1815.
-- Hold at SS and FF (+0.7 ps), slew at SS and FF, the clock pin slew at TT
-  (53.6 ps) and the clock skew (77.0 ps at SS), on route-9 after the ECO.
-- Idle power: 14.7% of full load on the final netlist with its SPEF
+- The rtl and equiv checks on route-14: its final netlist's registers and
+  outputs match the RTL of f8269af.
+- Routing, drc and lvs on route-14 (signoff-8). The seven-pass detailed
+  route ended with no violation in 63 minutes at 14 threads; the two SRAM
+  pin edges that held route-13 at 2 violations are gone since stacked SRAMs
+  stand 0.48 um apart (commit c8ecd00).
+- Hold at SS and TT, slew at SS and FF, clock insertion (334.6 ps at SS) and
+  clock skew (73.7 ps at SS, 45.9 ps at FF) on route-14 after eco-2. The
+  skew read 84.8 ps before the ECO and 87 ps on global routes, from the
+  SRAM pins' lead; the ECO's skew step made the three earliest SRAM pins'
+  buffers slower.
+- Idle power: 13.5% of full load on route-14 after eco-1 with its SPEF
   (`make idle-power`, limit 15%; route-5 read 25.8%). The RTL gating of
   04c1815 and the own tree of design review C1 made the difference; the
-  tree above and beside the gates still takes 1.60 of the 2.20 mW idle, so
-  the margin is small.
+  tree above and beside the gates still takes 1.46 of the 2.04 mW idle.
 - The timing ECO (`make eco`): Vt swaps in place, with every wire kept.
   The setup step extracts and lists the resizer's swaps; apply makes them
   with the database's own master swap; hold makes the registers of failing
-  setup paths faster (49 on route-9, no SLVT past 27.5% of cells), slew
-  drivers faster and hold-path cells slower, each kept only where no slack
-  through the cell falls below its margin. It fails on a change that is not
-  a flavour swap at the same place onto a master of the same outline, pins
-  and obstructions (seen on a list that swapped a NAND2x1 for a NAND2x2),
-  and on any net whose wire path differs from the routed database's (seen
-  on the old hold step: 77,671 nets changed).
+  setup paths faster (106 on route-14, no SLVT past 27.5% of cells), clock
+  buffers slower above sinks more than 77 ps ahead of the latest and above
+  the capture registers of failing paths (19 on route-14), slew drivers
+  faster and hold-path cells slower at SS, TT and FF, each kept only where
+  no slack it touches falls below its margin and no clock pin becomes later
+  or slower than the latest and slowest before. It reads its parasitics
+  before its constraints, since the port budgets count from the mean clock
+  arrival. It fails on a change that is not a flavour swap at the same place
+  onto a master of the same outline, pins and obstructions (seen on a list
+  that swapped a NAND2x1 for a NAND2x2), and on any net whose wire path
+  differs from the routed database's (seen on the old hold step: 77,671
+  nets changed).
 - The shift mode times `scan_en` as a west input into every scan flop and
   gate test enable. The flow mode's multicycle of five assumes the shift
   clock, which the shift mode checks.
 - The flow from synthesis to GDS as the project's own stages (flow/), and
   the hand-off views (`make handoff`: LEF, Liberty at SS, TT and FF,
-  netlists, SPEF, SDC of each mode, manifest), built from this database at
-  commit 36896e9 (the manifest notes one uncommitted file, the sign-off's
-  figure record runs/signoff.csv). The Liberty check passes at all three corners (every port
-  arc and the clock latency within 10 ps of the routed macro, largest 1.6,
-  1.2 and 1.0 ps at SS, TT and FF) and the stacking check passes. Each was
-  seen to fail on a bad copy of route-8's views (`LIB_MUTATE` moving one SS
-  setup arc by 20 ps, `STACK_MUTATE` moving one report pin by one pitch).
-- Two stacked copies of route-9 timed flat across the seam (`make
-  check-array PNR_DIR=<route-9>`): all 74 seam paths pass, worst +199.1 ps
-  of setup at SS and +46.4 ps of hold at FF; it fails with the seam wires
-  60 ps shorter (`ARRAY_MUTATE=-60`, -10.6 ps).
-- The scan shift simulation on the final netlist: 8 chains, 9,901 flops
-  (`make scan-shift`, 398 s).
+  netlists, SPEF, SDC of each mode, manifest), built from route-14 after
+  eco-2 at commit 13cb6a8. The Liberty check passes at all three corners
+  (largest difference 1.0, 0.8 and 0.7 ps at SS, TT and FF) and the
+  stacking check passes. Each was seen to fail on a bad copy of route-8's
+  views (`LIB_MUTATE` moving one SS setup arc by 20 ps, `STACK_MUTATE`
+  moving one report pin by one pitch).
+ARRAY_LINE
+- The scan shift simulation on the final netlist of route-14: 8 chains,
+  9,995 flops (`make scan-shift`, 242 s).
 - Whole sign-off runs on routed GDS: signoff-1 (route-4), signoff-2
   (route-5), signoff-3 (route-8), signoff-4 (route-9 with rewritten
-  wires), signoff-5 and signoff-6 (route-9).
+  wires), signoff-5 and signoff-6 (route-9), signoff-7 and signoff-8
+  (route-14 after eco-1 and eco-2) and signoff-9 (route-14 after eco-2,
+  with this commit's pending rows).
 
 Open:
 
-- Routing, drc and lvs on the release: route-9's three bounded passes left
-  1,406 router violations; signoff-6 counts 1,059 routing markers in its
-  tiles, 47 drc markers and 34 lvs shorts. Route-10 let the router go on
-  from route-9's global routes: its fourth pass, the first that works only
-  where violations are, took 1,406 to 56, and the seventh ended at 26. Of
-  those, 20 lay between report pins 5, 14 and 23 and the M5 supply straps
-  they shared an x with, which no pass can clear; the run was stopped in
-  its eighth pass and wrote no database (runs/closure.rst, Route-10). The
-  route is now bounded at seven passes, and the floorplan steps the north
-  and south pins past the strap pairs (commit 0a32f3b). Route-11 (the new
-  RTL, the old pins) reached 23 after five passes, 11 of them at the same
-  report pins and 8 on the register file's gated clock nets, and was
-  stopped in its sixth pass for lack of time. Route-13 (the new RTL and
-  pins) ran all seven passes and ended at 2 violations, the two SRAM pin
-  edges that the stacking gap of commit c8ecd00 moves apart; the register
-  file's clock nets were cleared in its sixth and seventh passes.
-- Setup: -9.6 ps after the ECO on the release. Every one of signoff-6's 25
-  misses ended in the lane: on the rate and level registers behind the
-  choice's select, which fanned out to 192 gates through 30 buffers, and
-  on the lambda products behind one lambda register that fed all eight
-  multipliers. Commit f8269af picks the rates and levels after the J
-  registers and holds lambda in four copies (see RTL). Route-11 global read
-  -37.4 ps against route-9 global's -48.3 ps, but route-12 global, the same
-  RTL with the pin change on 2 threads, read -56.8 ps on the cost
-  registers behind the pick that is left, so the run-to-run spread at
-  global routing is as large as the change's gain and is not settled.
-- Hold cells: route-9 carries 1,378 (route-8: 527), 540 of them straight on
-  scan inputs, because neighbouring chain flops sit on branches that arrive
-  apart at FF. They raise utilization after global routing to 60.6%.
-- Release 1.2 is not signed off (see Release).
+- Setup: -23.2 ps in func at SS on 53 endpoints, all in the lane, from its
+  distortion registers into its cost registers. The worst launches at
+  298.4 ps on the back pipeline gate's clone 5 and captures at 250.3 ps on
+  clone 4, with the derates, and gets 18.1 ps of reconvergence credit back
+  for the clock path the two share. The data cells are SLVT
+  or have no faster flavour, and the ECO neither resizes nor moves cells. A
+  finer balancing step in the tree (tree-trim) halved the spread between
+  branches but gained 3.3 ps at global routing, not on the worst path, and
+  was not adopted. What is left is the lane's cost path itself (about
+  940 ps of data at SS) or a tree that keeps the lane's clones under one
+  spine (runs/closure.rst).
+- Hold at FF: -2.0 ps on 14 west inputs into the ingress skid registers,
+  whose input buffers and registers the ECO already made RVT. The ingress
+  skid branch holds the latest clock pin of the design (334.6 ps at SS):
+  at FF its `in_ready` register is clocked 18.2 ps after the mean clock
+  arrival that the port budgets count from (signoff-8, port skew).
+- Clock pin slew at TT: 84.7 ps against 60 ps on 13 pins. The tree builder
+  put the leaf buffer of seven write-data registers of a trial buffer SRAM
+  at its own branch point, up to 113 um from them. A wire repair of every
+  clock net put the registers past the 350 ps insertion limit (tree-slew),
+  and tighter sink clusters changed nothing (tree-cluster); a repair of the
+  leaf nets alone is the fix left, not written.
+- Release 1.3 is not signed off (see Release).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
-- Surviving mutants in signoff-6's draw: bit 16 of the quantizer's partial
-  sum, of which only bits 19 and up reach the rounded level (equivalent);
-  the misc SRAM's chip enable held high and the back pipeline's clock gate
-  enable held open, which change no port, and which only a power figure
-  could show, while the sign-off lets no bench look inside the design; and
-  the context unit's reset held off for its window registers (size and the
-  held row, column, index and bank), which by a reading of the RTL are read
-  only after a start loads them, so no port changes (not proved). A mutant
-  of a RAM's idle pins was set aside by the sign-off's rule.
+- The trial buffer writes 128-bit words of which nothing reads 68 bits, so
+  synthesis removed their read registers and the SRAM outputs of those bits
+  drive no load. They are the 136 drivers without parasitics in route-14's
+  SPEF; no path times through them, but the write power of those bits is spent
+  for nothing.
+- Surviving mutants in signoff-8's draw: bit 16 of the quantizer's partial
+  sum, of which only bits 19 and up reach the rounded level (equivalent by
+  a reading of the RTL, not proved); the misc SRAM's chip enable held high
+  and the back pipeline's clock gate enable held open (`c_valid` stuck at
+  1), which change no port, and which only a power figure could show, while
+  the sign-off lets no bench look inside the design. The context unit's
+  reset held off for its window registers was set aside by the sign-off's
+  rule in this draw.
 - The resizer stops with a vector index out of range in a second setup pass
   after the clock tree (runs/clock_tree.rst), so that pass is left out; its
   rebuffering on a routed database stops with RSZ-0074, and its Vt swaps
   drop the wires of the cells they change, which the ECO works round by
   making the swaps itself.
-- `make signoff` has not run end to end from a clean checkout. Stage by
-  stage it takes about 4 h 40 min: synthesis 5 minutes, floorplan and
-  placement 17 minutes and the tree 25 minutes at 8 threads, global
-  routing 17 minutes at 8, detailed routing about 2 h 40 min at 11 to 14
-  for its seven passes, the ECO about 10 minutes, finishing and GDS
-  3 minutes, and sign-off 40 to 60 minutes.
+- `make signoff` has not run end to end from a clean checkout. Route-14
+  ran from an empty build folder at 14 threads in about 2 h 10 min to the
+  GDS: synthesis, floorplan, placement, tree and global routing 29
+  minutes, detailed routing 63 minutes, the ECO about 15 minutes,
+  finishing and GDS 4 minutes, then sign-off 14 minutes at `-j 10`. Its
+  first ECO attempt failed on a script that was being edited and was run
+  again, so the figure is the sum of its stages.
 - CI ends at global placement. `.ci/run` from a clean clone of commit
   228b308 with an empty HOME, at 4 cores beside a detailed route on 11
   threads, passed 6 of 6 steps in 31 minutes; on 0c65e8c at its default of
