@@ -948,3 +948,113 @@ say what each run decided.
      -
      - about 11,000
      - closure.rst
+   * - tree-base
+     - f8269af, route-14's placement, flow c8ecd00, 4 threads
+     - tree, its repair and global routing as committed, to compare with tree-trim
+     - -60.4
+     - -10.36
+     -
+     - 0
+     -
+     - 77,975
+     -
+     - closure.rst
+   * - tree-trim
+     - f8269af, route-14's placement, a branch trim after the SRAM feeds, 4 threads
+     - tree, its repair and global routing (not adopted: spread 35.9 to 23.6 ps, worst path unchanged)
+     - -57.1
+     - -9.11
+     -
+     - 0
+     -
+     - 78,008
+     -
+     - closure.rst
+   * - route-14
+     - f8269af, route-14 global, flow c8ecd00 (seven passes), 14 threads
+     - detailed route, 62.6 minutes, 28.7 GB at most
+     -
+     -
+     -
+     -
+     - 18,399, 2,249, 1,334, 33, 2, 2 and 0 after the seven passes
+     -
+     -
+     - closure.rst
+   * - route-14 eco-1
+     - f8269af, route-14, flow 75ad43e, 12 to 14 threads
+     - ECO with the clock buffer steps (106 registers, 4 skew and 15 capture clock swaps), finish and GDS
+     - -23.2
+     - -0.597
+     -
+     -
+     -
+     - 77,969
+     -
+     - closure.rst
+   * - signoff-7
+     - f8269af, route-14 eco-1, -j 10, sign-off 1.6d
+     - whole sign-off run (13 min 40 s): SIGNOFF FAIL, 23 passed; routing, drc and lvs pass; hold -7.1 ps at FF and -3.0 ps at TT, clock pin slew 84.7 ps at TT
+     - -23.2
+     - -0.597
+     - -7.1
+     -
+     - 0 routing violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 77,969
+     - 10,857
+     - closure.rst
+   * - route-14 eco-2
+     - f8269af, route-14, flow 13cb6a8, 12 threads
+     - ECO with parasitics read before the constraints and hold at SS, TT and FF (41 hold swaps), finish and GDS
+     - -23.2
+     - -0.597
+     - -1.7
+     -
+     -
+     - 77,969
+     -
+     - closure.rst
+   * - signoff-8
+     - f8269af, route-14 eco-2, -j 10, sign-off 1.6d
+     - whole sign-off run (about 14 minutes): SIGNOFF FAIL, 23 passed; routing, drc and lvs pass with nothing left under their pending rows; clock pin slew 84.7 ps at TT
+     - -23.2
+     - -0.597
+     - -2.0
+     -
+     - 0 routing violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 77,969
+     - 10,857
+     - closure.rst
+   * - tree-slew
+     - f8269af, route-14's placement, ``repair_clock_nets -max_wire_length 50`` after the tree builder, 4 threads
+     - tree stage only (stopped there: registers 317.0 to 392.1 ps, past the 350 ps limit)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - tree-cluster
+     - f8269af, route-14's placement, sink clusters of at most 10 and 30 um, 4 threads
+     - tree stage only (the same tree as route-14's, 1,617 buffers below the gates)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - signoff-9
+     - f8269af, route-14 eco-2, pending rows of the release, -j 12, sign-off 1.6d
+     - whole sign-off run (13 min 35 s): SIGNOFF OPEN, 26 passed; open: slack, clocks
+     - -23.2
+     - -0.597
+     - -2.0
+     -
+     - 0 routing violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 77,969
+     - 10,857
+     - closure.rst

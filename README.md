@@ -89,7 +89,7 @@ utilization gives on whole 10.8 um strap pitches.
 | clock skew | <= 80 ps | 73.7 ps at SS (260.9 to 334.6 ps, SRAM pins included) and 45.9 ps at FF (`make check-clock`); 84.8 ps at SS before the ECO | met |
 | clock pin slew at TT | <= 60 ps | 84.7 ps, 13 of 9,995 pins over, on two leaf nets of the trial buffer SRAM pin gates (signoff-8, clocks) | missed |
 | slew at SS and FF | <= 320 ps | 312.7 ps at most, at SS (signoff-8, electrical) | met |
-| idle standard-cell power against full load | <= 15% | 13.5% on the final netlist of route-14 after eco-1 with its SPEF, TT: idle 2.043 mW against load 15.143 mW, of which the tree 1.461 mW idle (`make idle-power`) | met |
+| idle standard-cell power against full load | <= 15% | 13.5% on the final netlist of route-14 after eco-2 with its SPEF, TT: idle 2.043 mW against load 15.143 mW, of which the tree 1.461 mW idle (`make idle-power`) | met |
 | starting utilization | 54% | 53.7% at the floorplan, 60.9% after global routing (route-14 global) | met |
 | static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 60.1 mW (signoff-8) | met |
 | cells (planned 72,000, limit 108,000) | | 71,115 synthesized (sign-off's count), 77,969 in the final database without taps and fill (`make check-cells`) | within the limit |
@@ -102,17 +102,23 @@ timing.
 
 ## Sign-off
 
-signoff-8 (`signoff run signoff/rdoq.toml --record -j 10`, 14 minutes, in
-the project folder at commit 13cb6a8's flow with the pending rows of
-release 1.2, sign-off version 1.6d) judged the routed, filled GDS of
+signoff-8 (`signoff run signoff/rdoq.toml --record -j 10`, about 14
+minutes, in the project folder at commit 75ad43e with the ECO changes of
+commit 13cb6a8 not yet committed and release 1.2's pending rows, sign-off
+version 1.6d) judged the routed, filled GDS of
 route-14 after eco-2 in the func and shift modes at SS, TT and FF:
 
     SIGNOFF FAIL rdoq (not signed off): 23 passed; failed: routing, drc, lvs, clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Routing, drc and lvs failed only because their pending rows had nothing
 left to cover, so those rows are now removed, and the clock slew miss is
-listed. signoff-9 (the same run on the same database with the new pending
-rows) gives the verdict below.
+listed. signoff-9, the same run on the same database with this commit's
+pending rows (13 min 35 s at `-j 12`), reads:
+
+    SIGNOFF OPEN rdoq (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The table gives signoff-8's and signoff-9's results, which are the same
+check by check apart from the pending rows.
 
 | check | result |
 | --- | --- |
@@ -152,7 +158,7 @@ Closed:
   skew read 84.8 ps before the ECO and 87 ps on global routes, from the
   SRAM pins' lead; the ECO's skew step made the three earliest SRAM pins'
   buffers slower.
-- Idle power: 13.5% of full load on route-14 after eco-1 with its SPEF
+- Idle power: 13.5% of full load on route-14 after eco-2 with its SPEF
   (`make idle-power`, limit 15%; route-5 read 25.8%). The RTL gating of
   04c1815 and the own tree of design review C1 made the difference; the
   tree above and beside the gates still takes 1.46 of the 2.04 mW idle.
@@ -182,7 +188,10 @@ Closed:
   stacking check passes. Each was seen to fail on a bad copy of route-8's
   views (`LIB_MUTATE` moving one SS setup arc by 20 ps, `STACK_MUTATE`
   moving one report pin by one pitch).
-ARRAY_LINE
+- Two stacked copies of route-14 after eco-2 timed flat across the seam
+  (`make check-array`): all 74 seam paths pass, worst +223.0 ps of setup
+  at SS and +53.0 ps of hold at FF. The check was seen to fail on route-9
+  with the seam wires 60 ps shorter (`ARRAY_MUTATE=-60`, -10.6 ps).
 - The scan shift simulation on the final netlist of route-14: 8 chains,
   9,995 flops (`make scan-shift`, 242 s).
 - Whole sign-off runs on routed GDS: signoff-1 (route-4), signoff-2
@@ -255,25 +264,26 @@ Open:
 
 ## Release
 
-Release 1.2 is the database route-9 after the ECO of commit b2d7bcd, with
-the views that `make handoff` built from it, and this commit's documents.
-It is **not signed off**: signoff-6 is OPEN, and every miss is listed in
-signoff/pending.
+Release 1.3 is the database route-14 after the ECO of commit 13cb6a8
+(eco-2), with the views that `make handoff` built from it, and this
+commit's documents. It is **not signed off**: signoff-9 is SIGNOFF OPEN (26 passed; open: slack, clocks),
+and every miss is listed in signoff/pending.
 
 | part | what |
 | --- | --- |
-| RTL | commit 04c1815 (unchanged since) |
-| flow | commit 8553c9f to the detailed route (synth-11, place-11, cts-16, route-9 global, route-9), the ECO of commit b2d7bcd (runs/runs.rst) |
-| database | route-9 after the ECO: 474 Vt swaps for setup, 49 faster registers, 1 slew and 1 hold swap; every wire as routed |
-| views | `make handoff` at commit 36896e9 (runs/signoff.csv uncommitted); the manifest names each view, its target, the database files' checksums and the commit |
-| checks | Liberty check at SS, TT and FF and stacking check pass; scan shift, clock check and cell mix pass; idle power passes (14.7%) |
-| sign-off | signoff-6: SIGNOFF OPEN, 24 passed; open: routing, drc, lvs, slack |
+| RTL | commit f8269af (unchanged since) |
+| flow | commit c8ecd00 to the detailed route (route-14 global, route-14, from an empty build folder at 14 threads), the ECO of commit 13cb6a8 (runs/runs.rst) |
+| database | route-14 after eco-2: 334 Vt swaps for setup, 106 faster registers, 19 slower clock buffers, 1 slew and 41 hold swaps; every wire as routed |
+| views | `make handoff` at commit 13cb6a8; the manifest names each view, its target, the database files' checksums and the commit |
+| checks | Liberty check at SS, TT and FF and stacking check pass; two stacked copies pass across the seam (`make check-array`, 74 paths, +223.0 ps setup at SS, +53.0 ps hold at FF); scan shift, clock check and cell mix pass; idle power passes (13.5%) |
+| sign-off | signoff-8 and signoff-9: routing, drc and lvs pass; open: slack (setup -23.2 ps, hold -2.0 ps at FF) and clocks (clock pin slew 84.7 ps at TT) |
 
-Signed off in 1.2: nothing as a whole. What passes in signoff-6 is listed
+Signed off in 1.3: nothing as a whole. What passes in signoff-8 is listed
 under Sign-off. `signoff run --release` was not run, since the run does not
-pass. Release 1.1 was the same routed database with rewritten wires
-(signoff-4), and release 1.0 route-8 (signoff-3); their records stay in
-runs/.
+pass. Release 1.2 was route-9 after the ECO of commit b2d7bcd (signoff-6,
+OPEN on routing, drc, lvs and setup), release 1.1 the same routed database
+with rewritten wires (signoff-4), and release 1.0 route-8 (signoff-3);
+their records stay in runs/.
 
 ## Building and testing
 
@@ -290,7 +300,7 @@ Test command (what CI runs): `make ci`
 | `make xcheck` | the four-state reset check in Icarus |
 | `make synth` | ORFS synthesis, cells by unit in build/synth/stat.txt |
 | `make floorplan`, `make gpl`, `make place` | the floorplan, global placement with the scan swap, gate clones and scan chains, and the repaired, legalized placement |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (Vt swaps in place, with every wire kept: setup at SS, then the registers of failing paths, slew and hold at SS and FF), fill with final views and SPEF, and the GDS. Detailed routing is bounded at seven passes (`ROUTE_PASSES` sets another bound). The ECO stage stands between routing and finishing; `ECO=0` finishes the routed database as it is |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock tree and its repair, global routing with its repairs, detailed routing, the timing ECO on the routed database (Vt swaps in place, with every wire kept: setup at SS, then the registers of failing paths, clock buffers above the earliest clock pins and above capture registers of failing paths, slew, and hold at SS, TT and FF), fill with final views and SPEF, and the GDS. Detailed routing is bounded at seven passes (`ROUTE_PASSES` sets another bound). The ECO stage stands between routing and finishing; `ECO=0` finishes the routed database as it is |
 | `make route-fix` | with `ROUTE_FIX=1`, the nets named in the detailed route's last report lose their wires and are routed again (`ROUTE_FIX_PASSES`, five by default), and the ECO starts from that database; it fails on a report line it cannot parse and on a net that is not in the database (both seen on hand-made reports) |
 | `make drc-map` | the detailed router's violations (DRC_REPORT, the last pass by default) drawn over the placement, with counts by what they touch |
 | `make check-floorplan`, `make check-place` | the floorplan, scan-chain and placed-database checks, on the placement or (`CHECK_STAGE=gpl`) the global placement |
