@@ -1058,3 +1058,14 @@ say what each run decided.
      - 77,969
      - 10,857
      - closure.rst
+   * - tree-leaf
+     - f8269af, route-14's placement, leaf nets split at 40 um of register spread, 4 threads
+     - tree, its repair and global routing (not adopted: clock pin slew at TT 86.4 ps, 1 pin over, but insertion 353.5 ps and skew 90.9 ps at SS)
+     - -56.4
+     - -9.98
+     - +4.8
+     - 0
+     -
+     -
+     -
+     - closure.rst

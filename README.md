@@ -222,8 +222,11 @@ Open:
   put the leaf buffer of seven write-data registers of a trial buffer SRAM
   at its own branch point, up to 113 um from them. A wire repair of every
   clock net put the registers past the 350 ps insertion limit (tree-slew),
-  and tighter sink clusters changed nothing (tree-cluster); a repair of the
-  leaf nets alone is the fix left, not written.
+  and tighter sink clusters changed nothing (tree-cluster). Splitting the
+  leaf nets whose registers lie more than 40 um apart (tree-leaf) left one
+  pin over 60 ps at global routing where there were 15, but took insertion
+  at SS to 353.5 ps and skew to 90.9 ps, so it was not adopted; the split
+  needs its insertion budget before it can go into the flow.
 - Release 1.3 is not signed off (see Release).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
