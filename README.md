@@ -66,14 +66,15 @@ from a report in its commit.
 
 No cycle moved at the ports in any of these changes: all twelve bench runs
 trace the same port values cycle for cycle. Sign-off's lock, design, bench,
-coverage and mutants checks pass on the current RTL and bench (run on
-f8269af with sign-off 1.6d; on the release's RTL, signoff-6 caught 27 of 30
-mutants and 19 of 20 in control logic, and the new RTL's run left the same
-four survivors). On route-14, signoff-8's equiv and rtl checks pass on the
-new RTL: 169 of 169 outputs and every register's clock and reset proved
-equal, 10,042 of 10,068 registers' next states proved, and no difference in
-64 random runs. Signoff-8 caught 28 of 30 mutants and 19 of 20 in control
-logic.
+coverage and mutants checks pass on the current RTL (f8269af) and bench.
+Signoff-6, on the RTL of 04c1815, caught 27 of 30 mutants and 19 of 20 in
+control logic; signoff-8, on the current RTL, caught 28 of 30 and 19 of 20.
+On route-14, signoff-8's equiv and rtl checks pass: 169 of 169 outputs and
+every register's clock and reset proved equal to the RTL, 10,042 of 10,068
+registers' next states proved, and no difference in 64 random runs. The
+setup gain of f8269af is not settled: route-12 global and route-14 global,
+the same RTL, read -56.8 and -60.4 ps.
+
 The die is 207.36 x 129.6 um, 26,874 um2, which the 54% starting
 utilization gives on whole 10.8 um strap pitches.
 
