@@ -166,6 +166,77 @@ foreach gate $gates {
 clock_tree_synthesis -root_buf $ungated_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -dont_use_dummy_load -repair_clock_nets -clk_nets [join $tree_nets " "]
 
+# FAR LEAVES
+# The tree builder sets a leaf buffer at its own branch point. On route-14 two
+# leaves of the trial buffer's SRAM pin gates drove write-data and address
+# registers up to 113 um from their buffer, and 13 clock pins saw 84.7 ps of
+# slew at TT against 60 ps. Splitting every leaf over 40 um of register spread
+# (trial tree-leaf) cured the slew, but its 57 buffers loaded their parents'
+# nets and took insertion to 353.5 ps at SS. Cutting the seven leaves with a
+# register over 50 um away into parts (route-15 global) put 41.5 fF and 53 ps
+# of wire on one parent net, and its registers at 369.5 ps. Moving the two
+# buffers to the mean of their registers (trial tree-move) left the farthest
+# 65 um away, at 343.4 ps at SS and 61.5 ps of slew at TT on global routes.
+# So a leaf buffer with a register farther than clock_leaf_reach moves to the
+# middle of its registers' box, which is nearest the farthest of them, and
+# takes the strongest tree buffer.
+proc leaf_reach {driver sinks} {
+  set master [$driver getMaster]
+  lassign [$driver getLocation] x y
+  set x [expr {$x + [$master getWidth] / 2}]
+  set y [expr {$y + [$master getHeight] / 2}]
+  set far 0
+  foreach sink $sinks {
+    lassign $sink iterm sink_x sink_y
+    set far [expr {max($far, abs($sink_x - $x) + abs($sink_y - $y))}]
+  }
+  return $far
+}
+
+set reach_limit [expr {round($clock_leaf_reach * [$block getDbUnitsPerMicron])}]
+set leaf_master [$db findMaster [lindex $clock_buffers end]]
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $iterm [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+    } else {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set before [leaf_reach $driver $sinks]
+  if {$before <= $reach_limit} {
+    continue
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  $driver swapMaster $leaf_master
+  $driver setLocation [expr {([lindex $xs 0] + [lindex $xs end] - [$leaf_master getWidth]) / 2}] \
+    [expr {([lindex $ys 0] + [lindex $ys end] - [$leaf_master getHeight]) / 2}]
+  $driver setPlacementStatus PLACED
+  note [format "CTS leaf %s: %d registers, farthest %.1f um from its buffer, %.1f um after the move to %s" \
+    [$net getName] [llength $sinks] [expr {$before / 1000.0}] [expr {[leaf_reach $driver $sinks] / 1000.0}] \
+    [$leaf_master getName]]
+  incr moved_leaves
+}
+note [format "CTS leaves: %d buffers with a register over %.0f um away moved" $moved_leaves $clock_leaf_reach]
+global_connect
+detailed_placement
+
 # BALANCE AND ENABLES
 set branch_heads [concat $gates $ungated_roots]
 source $flow_dir/clock_balance.tcl

@@ -46,8 +46,13 @@ global_route -end_incremental
 # are freed for hold repair. Most hold misses are on SRAM inputs, which need
 # 50 ps of hold at every corner.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# Paths from the input ports take port_hold_margin more: for this repair
+# alone, their minimum input delay counts that much earlier than the budget.
+set port_inputs [all_inputs -no_clocks]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $port_inputs
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+set_input_delay {*}[at_mean_arrival clk] -min 0 $port_inputs
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

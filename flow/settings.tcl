@@ -46,6 +46,8 @@ set ungated_group_size 30        ;# registers below one ungated root
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_stage_delay 20.0       ;# ps at SS, BUFx4 into BUFx4 on a short wire
+set clock_cluster_slack 100      ;# ps, ideal-clock setup slack under which a gate's registers share a clone
+set clock_leaf_reach 70          ;# um, farthest register from its leaf buffer before the buffer moves
 set enable_margin 10             ;# ps at SS, enable slack before repair
 set gate_late_limit 0            ;# ps at SS, how late a gate's registers may come for its enable
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
@@ -61,6 +63,10 @@ set sram_source_distance 100     ;# um, from a tree net driver to an SRAM clock 
 set sram_clock_lead 10           ;# ps at SS
 set sram_clock_tolerance 10      ;# ps at SS, SRAM pin arrival against its aim
 set hold_margin 10               ;# ps, at SS and FF after the tree
+# The input ports' hold counts from the mean clock arrival, which routing does not move, while
+# the capture clock at the west input registers came out 12 ps later on route-14's extraction than
+# on its global routes: 14 inputs missed hold at FF by 2.0 ps after a 10 ps repair margin.
+set port_hold_margin 15          ;# ps, added to hold_margin on input ports for the repair on global routes
 # Six nets from x1 drivers over 71 to 122 um of wire met the 320 ps slew limit on the flow's
 # estimates and missed it on route-4's extraction, by up to 46 ps.
 set slew_margin 20               ;# percent of the slew limit, after the tree and on global routes

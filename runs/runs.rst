@@ -1069,3 +1069,36 @@ say what each run decided.
      -
      -
      - closure.rst
+   * - tree-move
+     - f8269af, route-14's placement, timing clusters on the gate clones, two far leaf buffers moved to their registers, input-port hold margin, 8 threads
+     - tree, its repair and global routing (clusters adopted; the move not: the moved leaves' farthest registers 65 um away, 343.4 ps at SS and 61.5 ps of slew at TT; skew 80.0 ps at SS); 247 hold buffers against route-14's 1,007
+     - -35.6
+     - -6.78
+     - -0.9
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - tree-cut
+     - f8269af, as tree-move with the two far leaves cut into parts and a 30 ps setup margin in the repair after the tree, 8 threads
+     - tree, its repair and global routing (not adopted: a third leaf of the same gate, 59 um from its farthest register, read 122.8 ps of slew at TT and 355.9 ps of insertion at SS; the margin swapped 1,165 cells to faster flavours, and hold repair stopped at -4.6 ps on global routes)
+     - -28.1
+     - -2.54
+     - -4.6
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - route-15 global
+     - f8269af, route-14's placement (the same database again at 14 threads), timing clusters, seven leaves with a register over 50 um away cut into parts, input-port hold margin, 14 threads
+     - tree, its repair and global routing (not taken on: the cut leaves' parent net carried 41.5 fF and 53 ps of wire, and their registers came at 369.5 ps at SS, skew 102.6 ps; detailed routing stopped at its start); 233 hold buffers
+     - -35.5
+     - -6.99
+     - +1.7
+     - 0
+     -
+     -
+     -
+     - closure.rst
