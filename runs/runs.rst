@@ -1071,7 +1071,7 @@ say what each run decided.
      - closure.rst
    * - tree-move
      - f8269af, route-14's placement, timing clusters on the gate clones, two far leaf buffers moved to their registers, input-port hold margin, 8 threads
-     - tree, its repair and global routing (clusters adopted; the move not: the moved leaves' farthest registers 65 um away, 343.4 ps at SS and 61.5 ps of slew at TT; skew 80.0 ps at SS); 247 hold buffers against route-14's 1,007
+     - tree, its repair and global routing (clusters adopted; the move not: the moved leaves' farthest registers 65 um away, 343.4 ps at SS and 61.5 ps of slew at TT; skew 80.0 ps at SS); 1,597 hold cells in the database against route-14's 1,283
      - -35.6
      - -6.78
      - -0.9
@@ -1093,7 +1093,7 @@ say what each run decided.
      - closure.rst
    * - route-15 global
      - f8269af, route-14's placement (the same database again at 14 threads), timing clusters, seven leaves with a register over 50 um away cut into parts, input-port hold margin, 14 threads
-     - tree, its repair and global routing (not taken on: the cut leaves' parent net carried 41.5 fF and 53 ps of wire, and their registers came at 369.5 ps at SS, skew 102.6 ps; detailed routing stopped at its start); 233 hold buffers
+     - tree, its repair and global routing (not taken on: the cut leaves' parent net carried 41.5 fF and 53 ps of wire, and their registers came at 369.5 ps at SS, skew 102.6 ps; detailed routing stopped at its start)
      - -35.5
      - -6.99
      - +1.7
@@ -1101,4 +1101,92 @@ say what each run decided.
      -
      -
      -
+     - closure.rst
+   * - tree-box
+     - f8269af, route-14's placement, timing clusters, the two leaf buffers with a register over 70 um away moved to the middle of their registers' box as BUFx12f, input-port hold margin, 6 threads
+     - tree, its repair and global routing (leaf move adopted: no register clock pin over 60 ps at TT, the largest at an SRAM pin; insertion 266.0 to 335.3 ps at SS, skew 69.4 ps at SS, 47.8 ps at TT and 41.9 ps at FF; worst path from the gate's own branch into clone 5)
+     - -43.4
+     - -8.57
+     - +9.1
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - tree-rebalance
+     - f8269af, route-16's tree, a branch balance by whole delay stages on global routes toward the median branch midpoint, 5 threads
+     - global routing (not adopted: midpoints 287.7 to 329.0 ps against a median of 306.3 ps, no stage added or removed; the worst paths' skew lies within branches)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - grt-setup16
+     - f8269af, copy of route-16's global routes, setup repair at SS alone in a session of its own, 1 thread
+     - trial (not adopted: 8 min 40 s of repair gained 6.4 ps on the worst path, the lane's cost registers, and 5.06 ns of TNS)
+     - -37.0
+     - -3.51
+     -
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - route-16 global
+     - f8269af, route-14's placement again (floorplan to placement rerun, the same database), flow bf2ed62, 14 threads
+     - tree with timing clusters and the two far leaf buffers moved (BUFx12f), its repair, global routing with the input hold margin (1,127 hold cells added, 1,546 in all)
+     - -43.4
+     - -8.569
+     - +9.1
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - route-16
+     - f8269af, route-16 global, flow bf2ed62 (seven passes), 14 threads
+     - detailed route, 55.1 minutes, 29.2 GB at most
+     -
+     -
+     -
+     -
+     - 19,030, 2,417, 1,296, 59, 2, 2 and 0 after the seven passes
+     -
+     -
+     - closure.rst
+   * - route-16 eco
+     - f8269af, route-16, flow bf2ed62, 14 threads
+     - ECO (222 setup swaps, 64 faster registers, 2 skew and 19 capture clock swaps, 2 slew swaps, no hold swap), finish and GDS: -32.5 ps before it on its own extraction
+     - -17.6
+     - -0.147
+     - +1.0
+     -
+     -
+     - 78,194
+     - 10,866
+     - closure.rst
+   * - signoff-10
+     - f8269af, route-16 eco, release 1.3's pending rows, -j 10, sign-off 1.6d
+     - whole sign-off run: SIGNOFF FAIL, 26 passed; clocks fail only because their pending row had nothing left to cover (clock pin slew 46.1 ps at TT); open: slack
+     - -17.6
+     - -0.147
+     - +1.0
+     -
+     - 0 routing violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 78,194
+     - 10,866
+     - closure.rst
+   * - signoff-11
+     - f8269af, route-16 eco, pending rows of release 1.4, -j 10, sign-off 1.6d
+     - whole sign-off run (about 14 minutes): SIGNOFF OPEN, 27 passed; open: slack
+     - -17.6
+     - -0.147
+     - +1.0
+     -
+     - 0 routing violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 78,194
+     - 10,866
      - closure.rst

@@ -11,25 +11,28 @@ on a report chain. Eight copies stand in a column, one per tile column of
 4K60 10-bit 4:2:0. doc/integration.rst gives what the encoder core needs to
 place, power, clock and time that column.
 
-![Routed and filled rdoq (run route-14, after the ECO of commit 13cb6a8): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
+![Routed and filled rdoq (run route-16, flow of commit bf2ed62 with its ECO): SRAM columns along the north edge, cells coloured LVT green, RVT blue, SLVT red](doc/images/rdoq_final.png)
 
 The design has one lane (`LANES = 1`, chosen from the first synthesis),
 about 71,100 standard cells after synthesis and six SRAM macros on a
 207.36 x 129.6 um die. **It is not signed off.** The current database is
-route-14: the RTL of commit f8269af and the flow of commit c8ecd00 to the
-detailed route (stacked SRAMs 0.48 um apart, seven detailed-route passes
-that end with no violation), then the timing ECO of commit 13cb6a8 (eco-2):
-Vt swaps in place for setup, slew and hold, the registers of failing paths
-made faster, and clock buffers made slower above the earliest clock pins and
-above the capture registers of failing paths, with every wire kept as
-routed. The whole sign-off run signoff-8 judged it, and it is release 1.3
-(see Release). Unless a row says otherwise, the figures below are
-signoff-8's or the project checks' on this database, and runs/closure.rst
-records the runs behind them.
+route-16: the RTL of commit f8269af and the flow of commit bf2ed62 from
+synthesis to GDS, whose tree keeps registers joined by near-critical paths
+on one gate clone and moves far leaf buffers to their registers, and whose
+hold repair keeps a margin on the input ports. The seven detailed-route
+passes end with no violation, and the timing ECO makes Vt swaps in place
+for setup, slew and hold, makes the registers of failing paths faster and
+clock buffers slower above the earliest clock pins and above the capture
+registers of failing paths, with every wire kept as routed. The whole
+sign-off run signoff-11 judged it, and it is release 1.4 (see Release).
+Unless a row says otherwise, the figures below are signoff-11's or the
+project checks' on this database, and runs/closure.rst records the runs
+behind them.
 
-Routing, drc and lvs pass on route-14, for the first time. Setup at SS
-(-23.2 ps), hold at FF (-2.0 ps) and the clock pin slew at TT (84.7 ps on
-13 pins) are open; see What is closed and what is open.
+Every sign-off check passes on route-16 but one: setup at SS in the func
+mode misses by 17.6 ps on 18 endpoints of the lane. Hold and the clock pin
+slew at TT, open on route-14, now pass; see What is closed and what is
+open.
 
 Release 1.1 (signoff-4) was judged on a database whose wires the ECO had
 rewritten by mistake: the ECO's hold step extracted parasitics and then
@@ -68,8 +71,9 @@ No cycle moved at the ports in any of these changes: all twelve bench runs
 trace the same port values cycle for cycle. Sign-off's lock, design, bench,
 coverage and mutants checks pass on the current RTL (f8269af) and bench.
 Signoff-6, on the RTL of 04c1815, caught 27 of 30 mutants and 19 of 20 in
-control logic; signoff-8, on the current RTL, caught 28 of 30 and 19 of 20.
-On route-14, signoff-8's equiv and rtl checks pass: 169 of 169 outputs and
+control logic; signoff-8, on the current RTL, caught 28 of 30 and 19 of 20,
+and signoff-11 28 of 30 and 20 of 20.
+On route-16, signoff-11's equiv and rtl checks pass: 169 of 169 outputs and
 every register's clock and reset proved equal to the RTL, 10,042 of 10,068
 registers' next states proved, and no difference in 64 random runs. The
 setup gain of f8269af is not settled: route-12 global and route-14 global,
@@ -82,18 +86,18 @@ utilization gives on whole 10.8 um strap pitches.
 
 | target | limit | measured | state |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -23.2 ps in func, 53 endpoints, 0.597 ns in all (signoff-8; -31.4 ps before the ECO on the ECO's extraction, -60.4 ps on route-14's global routes); shift met | missed |
-| hold at SS, TT and FF | slack >= 0 | -2.0 ps at FF on 14 west inputs into the ingress skid registers, 8.4 ps in all (signoff-8); TT and SS met | missed |
-| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-8; every bench run also passes on the final netlist, gatesim) | met |
-| SLVT share of cells | <= 28% | 24.70% of 77,969 cells (`make check-cells`) | met |
-| clock insertion delay | <= 350 ps | 334.6 ps at SS, 223.7 ps at FF, latest register from the clk pin (`make check-clock`) | met |
-| clock skew | <= 80 ps | 73.7 ps at SS (260.9 to 334.6 ps, SRAM pins included) and 45.9 ps at FF (`make check-clock`); 84.8 ps at SS before the ECO | met |
-| clock pin slew at TT | <= 60 ps | 84.7 ps, 13 of 9,995 pins over, on two leaf nets of the trial buffer SRAM pin gates (signoff-8, clocks) | missed |
-| slew at SS and FF | <= 320 ps | 312.7 ps at most, at SS (signoff-8, electrical) | met |
-| idle standard-cell power against full load | <= 15% | 13.5% on the final netlist of route-14 after eco-2 with its SPEF, TT: idle 2.043 mW against load 15.143 mW, of which the tree 1.461 mW idle (`make idle-power`) | met |
-| starting utilization | 54% | 53.7% at the floorplan, 60.9% after global routing (route-14 global) | met |
-| static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 60.1 mW (signoff-8) | met |
-| cells (planned 72,000, limit 108,000) | | 71,115 synthesized (sign-off's count), 77,969 in the final database without taps and fill (`make check-cells`) | within the limit |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -17.6 ps in func, 18 endpoints, 0.147 ns in all (signoff-11; -32.5 ps before the ECO on the ECO's extraction, -43.4 ps on route-16's global routes); shift met | missed |
+| hold at SS, TT and FF | slack >= 0 | +1.0 ps at TT, +1.7 ps at FF, +2.2 ps at SS (signoff-11) | met |
+| throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`, signoff-11; every bench run also passes on the final netlist, gatesim) | met |
+| SLVT share of cells | <= 28% | 24.16% of 78,194 cells (`make check-cells`) | met |
+| clock insertion delay | <= 350 ps | 328.4 ps at SS, 220.2 ps at FF, latest register from the clk pin (`make check-clock`) | met |
+| clock skew | <= 80 ps | 75.0 ps at SS (253.3 to 328.4 ps, SRAM pins included) and 43.1 ps at FF (`make check-clock`) | met |
+| clock pin slew at TT | <= 60 ps | 46.1 ps, no pin of 9,995 over (signoff-11, clocks; route-14 read 84.7 ps on 13 pins) | met |
+| slew at SS and FF | <= 320 ps | 312.4 ps at most, at FF (signoff-11, electrical) | met |
+| idle standard-cell power against full load | <= 15% | 13.6% on the final netlist of route-16 with its SPEF, TT: idle 2.029 mW against load 14.892 mW, of which the tree 1.453 mW idle (`make idle-power`) | met |
+| starting utilization | 54% | 53.7% at the floorplan, 60.9% after global routing (route-16 global) | met |
+| static IR drop | <= 3% a rail | 1.03% (7.2 mV, VSS) at the workload's 59.8 mW (signoff-11) | met |
+| cells (planned 72,000, limit 108,000) | | 71,115 synthesized (sign-off's count), 78,194 in the final database without taps and fill (`make check-cells`) | within the limit |
 | outline | height whole 10.8 um pitches, width 1.6 times | 129.6 um = 12 pitches, 207.36 um | met |
 
 The planned size was first estimated at 54,000 cells, before any synthesis;
@@ -103,34 +107,33 @@ timing.
 
 ## Sign-off
 
-signoff-8 (`signoff run signoff/rdoq.toml --record -j 10`, about 14
-minutes, in the project folder at commit 75ad43e with the ECO changes of
-commit 13cb6a8 not yet committed and release 1.2's pending rows, sign-off
-version 1.6d) judged the routed, filled GDS of
-route-14 after eco-2 in the func and shift modes at SS, TT and FF:
+signoff-10 (`signoff run signoff/rdoq.toml --record -j 10`, about 14
+minutes, in the project folder at commit bf2ed62 with release 1.3's
+pending rows, sign-off version 1.6d) judged the routed, filled GDS of
+route-16 in the func and shift modes at SS, TT and FF:
 
-    SIGNOFF FAIL rdoq (not signed off): 23 passed; failed: routing, drc, lvs, clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rdoq (not signed off): 26 passed; failed: clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Routing, drc and lvs failed only because their pending rows had nothing
-left to cover, so those rows are now removed, and the clock slew miss is
-listed. signoff-9, the same run on the same database with this commit's
-pending rows (13 min 35 s at `-j 12`), reads:
+The clocks check failed only because its pending row had nothing left to
+cover, so that row is removed and the slack row now carries setup alone.
+signoff-11, the same run on the same database with this commit's pending
+rows, reads:
 
-    SIGNOFF OPEN rdoq (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rdoq (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The table gives signoff-8's and signoff-9's results, which are the same
-check by check apart from the pending rows.
+The table gives signoff-11's results; signoff-10's are the same check by
+check apart from the pending rows.
 
 | check | result |
 | --- | --- |
-| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 28 of 30 mutants caught and 19 of 20 in control logic |
+| lock, design, bench, coverage, mutants | pass: twelve bench runs, 99.5% of lines and 98.5% of branches, 28 of 30 mutants caught (1 proved equivalent, 1 set aside) and 20 of 20 in control logic |
 | gatesim, equiv, rtl, crossings, size, structure | pass (equiv with `scan_en` at 0, `scan_out` not compared; rtl: 169 of 169 outputs proved equal to the RTL, 10,042 of 10,068 registers' next states proved and no difference in 64 random runs) |
 | placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, electrical, goals | pass |
-| routing | pass: 0 violations, 0 shorts, 0 of 78,735 signal nets open |
-| drc | pass: no marker outside the 16 rules that stock blocks break too, on 55 of 273 windows; the GDS holds every wire and cell of the database |
+| routing | pass: 0 violations, 0 shorts, 0 of 78,960 signal nets open |
+| drc | pass: the deck's 258 rules ran; the GDS holds every wire and cell of the database |
 | lvs | pass: no short, no open, every port labelled (ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the cells' pins) |
-| clocks | open: 84.7 ps of clock pin slew at TT against 60 ps, 13 of 9,995 pins |
-| slack | open: setup -23.2 ps in func at SS (53 endpoints, 0.597 ns); hold -2.0 ps at FF (14 endpoints) |
+| clocks | pass: clock pin slew 46.1 ps at TT, no pin over 60 ps; port registers within 32.8 ps of the mean clock arrival |
+| slack | open: setup -17.6 ps in func at SS (18 endpoints, 0.147 ns); hold, the shift mode and every other item pass |
 
 ## What is closed and what is open
 
@@ -148,27 +151,35 @@ Closed:
   pattern (10,819 cycles), which catches the back pipeline's stall mutant.
 - Sign-off's function checks (lock, design, bench, coverage, mutants) on
   the current RTL. CI runs them.
-- The rtl and equiv checks on route-14: its final netlist's registers and
+- The rtl and equiv checks on route-16: its final netlist's registers and
   outputs match the RTL of f8269af.
-- Routing, drc and lvs on route-14 (signoff-8). The seven-pass detailed
-  route ended with no violation in 63 minutes at 14 threads; the two SRAM
-  pin edges that held route-13 at 2 violations are gone since stacked SRAMs
-  stand 0.48 um apart (commit c8ecd00).
-- Hold at SS and TT, slew at SS and FF, clock insertion (334.6 ps at SS) and
-  clock skew (73.7 ps at SS, 45.9 ps at FF) on route-14 after eco-2. The
-  skew read 84.8 ps before the ECO and 87 ps on global routes, from the
-  SRAM pins' lead; the ECO's skew step made the three earliest SRAM pins'
-  buffers slower.
-- Idle power: 13.5% of full load on route-14 after eco-2 with its SPEF
-  (`make idle-power`, limit 15%; route-5 read 25.8%). The RTL gating of
-  04c1815 and the own tree of design review C1 made the difference; the
-  tree above and beside the gates still takes 1.46 of the 2.04 mW idle.
+- Routing, drc and lvs on route-16 (signoff-11), as on route-14
+  (signoff-8). The seven-pass detailed route ended with no violation in 55
+  minutes at 14 threads; stacked SRAMs stand 0.48 um apart since commit
+  c8ecd00.
+- Hold at SS, TT and FF on route-16 (worst +1.0 ps at TT). Route-14 missed
+  it by 2.0 ps at FF on west inputs; the hold repair on global routes now
+  gives the input ports 15 ps more margin, since their budgets count from
+  the mean clock arrival while the capture clock moves with routing.
+- Clock pin slew at TT on route-16: 46.1 ps at most, where route-14 read
+  84.7 ps on 13 pins. The tree stage moves a leaf buffer with a register
+  over 70 um away to the middle of its registers' box and makes it BUFx12f
+  (two leaves of the trial buffers' SRAM pin gates, 113 and 107 um from
+  their farthest register before, 48.5 um after). Cutting such leaves into
+  parts took insertion to 369.5 ps (route-15 global) and was not kept.
+- Slew at SS and FF, clock insertion (328.4 ps at SS) and clock skew (75.0
+  ps at SS, 43.1 ps at FF) on route-16. The ECO's skew step made the two
+  earliest SRAM pins' buffers slower.
+- Idle power: 13.6% of full load on route-16 with its SPEF (`make
+  idle-power`, limit 15%; route-5 read 25.8%). The RTL gating of 04c1815
+  and the own tree of design review C1 made the difference; the tree above
+  and beside the gates still takes 1.45 of the 2.03 mW idle.
 - The timing ECO (`make eco`): Vt swaps in place, with every wire kept.
   The setup step extracts and lists the resizer's swaps; apply makes them
   with the database's own master swap; hold makes the registers of failing
-  setup paths faster (106 on route-14, no SLVT past 27.5% of cells), clock
+  setup paths faster (64 on route-16, no SLVT past 27.5% of cells), clock
   buffers slower above sinks more than 77 ps ahead of the latest and above
-  the capture registers of failing paths (19 on route-14), slew drivers
+  the capture registers of failing paths (19 on route-16), slew drivers
   faster and hold-path cells slower at SS, TT and FF, each kept only where
   no slack it touches falls below its margin and no clock pin becomes later
   or slower than the latest and slowest before. It reads its parasitics
@@ -183,67 +194,63 @@ Closed:
   clock, which the shift mode checks.
 - The flow from synthesis to GDS as the project's own stages (flow/), and
   the hand-off views (`make handoff`: LEF, Liberty at SS, TT and FF,
-  netlists, SPEF, SDC of each mode, manifest), built from route-14 after
-  eco-2 at commit 13cb6a8. The Liberty check passes at all three corners
-  (largest difference 1.0, 0.8 and 0.7 ps at SS, TT and FF) and the
-  stacking check passes. Each was seen to fail on a bad copy of route-8's
+  netlists, SPEF, SDC of each mode, manifest), built from route-16 at
+  commit bf2ed62 (the manifest notes uncommitted record files beside it).
+  The Liberty check passes at all three corners (largest difference 1.4,
+  0.9 and 0.8 ps at SS, TT and FF, 10 ps allowed) and the stacking check
+  passes. Each was seen to fail on a bad copy of route-8's
   views (`LIB_MUTATE` moving one SS setup arc by 20 ps, `STACK_MUTATE`
   moving one report pin by one pitch).
-- Two stacked copies of route-14 after eco-2 timed flat across the seam
-  (`make check-array`): all 74 seam paths pass, worst +223.0 ps of setup
-  at SS and +53.0 ps of hold at FF. The check was seen to fail on route-9
+- Two stacked copies of route-16 timed flat across the seam (`make
+  check-array`): all 74 seam paths pass, worst +162.3 ps of setup at SS
+  and +100.3 ps of hold at FF. The check was seen to fail on route-9
   with the seam wires 60 ps shorter (`ARRAY_MUTATE=-60`, -10.6 ps).
-- The scan shift simulation on the final netlist of route-14: 8 chains,
-  9,995 flops (`make scan-shift`, 242 s).
+- The scan shift simulation on the final netlist of route-16: 8 chains,
+  9,995 flops (`make scan-shift`, 225 s).
 - Whole sign-off runs on routed GDS: signoff-1 (route-4), signoff-2
   (route-5), signoff-3 (route-8), signoff-4 (route-9 with rewritten
   wires), signoff-5 and signoff-6 (route-9), signoff-7 and signoff-8
-  (route-14 after eco-1 and eco-2) and signoff-9 (route-14 after eco-2,
-  with this commit's pending rows).
+  (route-14 after eco-1 and eco-2), signoff-9 (route-14 after eco-2),
+  signoff-10 (route-16) and signoff-11 (route-16, with this commit's
+  pending rows).
 
 Open:
 
-- Setup: -23.2 ps in func at SS on 53 endpoints, all in the lane, from its
-  distortion registers into its cost registers. The worst launches at
-  298.4 ps on the back pipeline gate's clone 5 and captures at 250.3 ps on
-  clone 4, with the derates, and gets 18.1 ps of reconvergence credit back
-  for the clock path the two share. The data cells are SLVT
-  or have no faster flavour, and the ECO neither resizes nor moves cells. A
-  finer balancing step in the tree (tree-trim) halved the spread between
-  branches but gained 3.3 ps at global routing, not on the worst path, and
-  was not adopted. What is left is the lane's cost path itself (about
-  940 ps of data at SS) or a tree that keeps the lane's clones under one
-  spine (runs/closure.rst).
-- Hold at FF: -2.0 ps on 14 west inputs into the ingress skid registers,
-  whose input buffers and registers the ECO already made RVT. The ingress
-  skid branch holds the latest clock pin of the design (334.6 ps at SS):
-  at FF its `in_ready` register is clocked 18.2 ps after the mean clock
-  arrival that the port budgets count from (signoff-8, port skew).
-- Clock pin slew at TT: 84.7 ps against 60 ps on 13 pins. The tree builder
-  put the leaf buffer of seven write-data registers of a trial buffer SRAM
-  at its own branch point, up to 113 um from them. A wire repair of every
-  clock net put the registers past the 350 ps insertion limit (tree-slew),
-  and tighter sink clusters changed nothing (tree-cluster). Splitting the
-  leaf nets whose registers lie more than 40 um apart (tree-leaf) left one
-  pin over 60 ps at global routing where there were 15, but took insertion
-  at SS to 353.5 ps and skew to 90.9 ps, so it was not adopted; the split
-  needs its insertion budget before it can go into the flow.
-- Release 1.3 is not signed off (see Release).
+- Setup: -17.6 ps in func at SS on 18 endpoints, all in the lane's J
+  stage, into its cost registers (0.147 ns in all; route-14: -23.2 ps on
+  53). The worst launches at ``m_product_low[20]`` on the back pipeline
+  gate's own branch and captures at ``cost_a[1]`` on the gate's clone 5.
+  The tree stage now keeps registers joined by paths under 100 ps of
+  ideal-clock slack on one clone, but a clone holds at most 200 registers
+  and the lane's cone behind its cost registers about 400, so part of the
+  cone stays on other branches; within one clone the tree builder's
+  sub-branches also differ by about 24 ps on global routes. The data cells
+  are SLVT or have no faster flavour, and the ECO neither resizes nor
+  moves cells. Two more trials gained little: a setup repair on route-16's
+  global routes gained 6.4 ps on the worst path (grt-setup16), and a
+  branch balance by whole delay stages on global routes found nothing to
+  move (tree-rebalance). What is left is the J stage itself (a six-term
+  sum, its sign and a select that fans out to 74 register bits, about
+  900 ps at SS) or clock sub-branches that keep the cone together
+  (runs/closure.rst).
+- Release 1.4 is not signed off (see Release).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
 - The trial buffer writes 128-bit words of which nothing reads 68 bits, so
   synthesis removed their read registers and the SRAM outputs of those bits
-  drive no load. They are the 136 drivers without parasitics in route-14's
-  SPEF; no path times through them, but the write power of those bits is spent
-  for nothing.
-- Surviving mutants in signoff-8's draw: bit 16 of the quantizer's partial
-  sum, of which only bits 19 and up reach the rounded level (equivalent by
-  a reading of the RTL, not proved); the misc SRAM's chip enable held high
-  and the back pipeline's clock gate enable held open (`c_valid` stuck at
-  1), which change no port, and which only a power figure could show, while
-  the sign-off lets no bench look inside the design. The context unit's
-  reset held off for its window registers was set aside by the sign-off's
-  rule in this draw.
+  drive no load. They are the 136 drivers without parasitics traced in
+  route-14's SPEF (route-16's were not traced again); no path times through
+  them, but the write power of those bits is spent for nothing.
+- Surviving mutants in signoff-11's draw: bit 16 of the quantizer's
+  partial sum, of which only bits 19 and up reach the rounded level
+  (equivalent by a reading of the RTL, not proved), and the misc SRAM's
+  chip enable held high, which changes no port and which only a power
+  figure could show, while the sign-off lets no bench look inside the
+  design. One mutant, a constant bit of the replay window's write, was
+  proved equivalent. The context unit's reset held off for its window
+  registers and the back pipeline's clock gate enable held open (`c_valid`
+  stuck at 1, a survivor in signoff-8's draw) were set aside by the
+  sign-off's rule in this draw.
 - The resizer stops with a vector index out of range in a second setup pass
   after the clock tree (runs/clock_tree.rst), so that pass is left out; its
   rebuffering on a routed database stops with RSZ-0074, and its Vt swaps
@@ -251,11 +258,13 @@ Open:
   making the swaps itself.
 - `make signoff` has not run end to end from a clean checkout. Route-14
   ran from an empty build folder at 14 threads in about 2 h 10 min to the
-  GDS: synthesis, floorplan, placement, tree and global routing 29
-  minutes, detailed routing 63 minutes, the ECO about 15 minutes,
-  finishing and GDS 4 minutes, then sign-off 14 minutes at `-j 10`. Its
-  first ECO attempt failed on a script that was being edited and was run
-  again, so the figure is the sum of its stages.
+  GDS (synthesis to global routing 29 minutes, detailed routing 63, the
+  ECO about 15, finishing and GDS 4), then sign-off 14 minutes at `-j 10`.
+  Route-16 reused route-14's synthesis and ran floorplan to GDS in a chain
+  of its own: floorplan to placement about 12 minutes, tree 8, global
+  routing 6, detailed routing 55, the ECO 6 and finishing and GDS under 2.
+  Its global routing ran twice, since its first session read a script
+  that was being edited (runs/closure.rst).
 - CI ends at global placement. `.ci/run` from a clean clone of commit
   228b308 with an empty HOME, at 4 cores beside a detailed route on 11
   threads, passed 6 of 6 steps in 31 minutes; on 0c65e8c at its default of
@@ -268,23 +277,24 @@ Open:
 
 ## Release
 
-Release 1.3 is the database route-14 after the ECO of commit 13cb6a8
-(eco-2), with the views that `make handoff` built from it, and this
-commit's documents. It is **not signed off**: signoff-9 is SIGNOFF OPEN (26 passed; open: slack, clocks),
-and every miss is listed in signoff/pending.
+Release 1.4 is the database route-16 after its ECO, with the views that
+`make handoff` built from it, and this commit's documents. It is **not
+signed off**: signoff-11 is SIGNOFF OPEN (27 passed; open: slack), and the
+miss is listed in signoff/pending.
 
 | part | what |
 | --- | --- |
 | RTL | commit f8269af (unchanged since) |
-| flow | commit c8ecd00 to the detailed route (route-14 global, route-14, from an empty build folder at 14 threads), the ECO of commit 13cb6a8 (runs/runs.rst) |
-| database | route-14 after eco-2: 334 Vt swaps for setup, 106 faster registers, 19 slower clock buffers, 1 slew and 41 hold swaps; every wire as routed |
-| views | `make handoff` at commit 13cb6a8; the manifest names each view, its target, the database files' checksums and the commit |
-| checks | Liberty check at SS, TT and FF and stacking check pass; two stacked copies pass across the seam (`make check-array`, 74 paths, +223.0 ps setup at SS, +53.0 ps hold at FF); scan shift, clock check and cell mix pass; idle power passes (13.5%) |
-| sign-off | signoff-8 and signoff-9: routing, drc and lvs pass; open: slack (setup -23.2 ps, hold -2.0 ps at FF) and clocks (clock pin slew 84.7 ps at TT) |
+| flow | commit bf2ed62 from the floorplan to the GDS (route-16 global, route-16 and its ECO, at 14 threads; synthesis as route-14's, the same inputs) (runs/runs.rst) |
+| database | route-16 after the ECO: 222 Vt swaps for setup, 64 faster registers, 21 slower clock buffers, 2 slew swaps, no hold swap; every wire as routed |
+| views | `make handoff` at commit bf2ed62; the manifest names each view, its target, the database files' checksums and the commit |
+| checks | Liberty check at SS, TT and FF and stacking check pass; two stacked copies pass across the seam (`make check-array`, 74 paths, +162.3 ps setup at SS, +100.3 ps hold at FF); scan shift, clock check and cell mix pass; idle power passes (13.6%) |
+| sign-off | signoff-11: every check passes but slack, whose setup misses by 17.6 ps in func at SS; hold, clocks, routing, drc and lvs pass |
 
-Signed off in 1.3: nothing as a whole. What passes in signoff-8 is listed
+Signed off in 1.4: nothing as a whole. What passes in signoff-11 is listed
 under Sign-off. `signoff run --release` was not run, since the run does not
-pass. Release 1.2 was route-9 after the ECO of commit b2d7bcd (signoff-6,
+pass. Release 1.3 was route-14 after eco-2 (signoff-9, OPEN on slack and
+clocks), release 1.2 route-9 after the ECO of commit b2d7bcd (signoff-6,
 OPEN on routing, drc, lvs and setup), release 1.1 the same routed database
 with rewritten wires (signoff-4), and release 1.0 route-8 (signoff-3);
 their records stay in runs/.
