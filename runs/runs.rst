@@ -1180,8 +1180,30 @@ say what each run decided.
      - 10,866
      - closure.rst
    * - signoff-11
-     - f8269af, route-16 eco, pending rows of release 1.4, -j 10, sign-off 1.6d
+     - f8269af, route-16 eco, the slack row alone in pending, -j 10, sign-off 1.6d
      - whole sign-off run (about 14 minutes): SIGNOFF OPEN, 27 passed; open: slack
+     - -17.6
+     - -0.147
+     - +1.0
+     -
+     - 0 routing violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 78,194
+     - 10,866
+     - closure.rst
+   * - tree-cluster400
+     - f8269af, route-16's placement, flow bf2ed62 with the 200 worst paths to each endpoint for the timing clusters and clusters up to twice the cut size, 8 threads
+     - tree, its repair and global routing (not adopted: 66,697 pairs, 675 joins, one clone of 309 registers holding the cost cone; launch inside it at 323.1 ps, skew 95.2 ps at SS, 15 clock pins over 60 ps at SS, SRAM pins included)
+     - -50.7
+     - -7.48
+     - +5.3
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - signoff-12
+     - f8269af, route-16 eco, the slack row's reason given anew after tree-cluster400, -j 12, sign-off 1.6d
+     - whole sign-off run (13.5 minutes): SIGNOFF OPEN, 27 passed; open: slack
      - -17.6
      - -0.147
      - +1.0

@@ -116,13 +116,14 @@ route-16 in the func and shift modes at SS, TT and FF:
 
 The clocks check failed only because its pending row had nothing left to
 cover, so that row is removed and the slack row now carries setup alone.
-signoff-11, the same run on the same database with this commit's pending
-rows, reads:
+signoff-11, the same run on the same database with those rows, and
+signoff-12 (13.5 minutes at `-j 12`), with this commit's pending rows,
+whose slack row gives its reason anew after a later tree trial, both read:
 
     SIGNOFF OPEN rdoq (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The table gives signoff-11's results; signoff-10's are the same check by
-check apart from the pending rows.
+The table gives signoff-11's results; signoff-10's and signoff-12's are the
+same check by check apart from the pending rows.
 
 | check | result |
 | --- | --- |
@@ -210,8 +211,8 @@ Closed:
 - Whole sign-off runs on routed GDS: signoff-1 (route-4), signoff-2
   (route-5), signoff-3 (route-8), signoff-4 (route-9 with rewritten
   wires), signoff-5 and signoff-6 (route-9), signoff-7 and signoff-8
-  (route-14 after eco-1 and eco-2), signoff-9 (route-14 after eco-2),
-  signoff-10 (route-16) and signoff-11 (route-16, with this commit's
+  (route-14 after eco-1 and eco-2), signoff-9 (route-14 after eco-2), and
+  signoff-10 to signoff-12 (route-16; signoff-12 with this commit's
   pending rows).
 
 Open:
@@ -220,19 +221,20 @@ Open:
   stage, into its cost registers (0.147 ns in all; route-14: -23.2 ps on
   53). The worst launches at ``m_product_low[20]`` on the back pipeline
   gate's own branch and captures at ``cost_a[1]`` on the gate's clone 5.
-  The tree stage now keeps registers joined by paths under 100 ps of
-  ideal-clock slack on one clone, but a clone holds at most 200 registers
-  and the lane's cone behind its cost registers about 400, so part of the
-  cone stays on other branches; within one clone the tree builder's
-  sub-branches also differ by about 24 ps on global routes. The data cells
+  The tree stage now keeps registers joined by the 20 worst paths into
+  each endpoint (under 100 ps of ideal-clock slack) on one clone; this
+  pair was not among them. Taking 200 paths put the whole cone on one clone
+  of 309 registers, but read -50.7 ps on global routes (tree-cluster400):
+  within one clone the tree builder's sub-branches differ by 24 ps and more
+  on global routes, as the clones did. The data cells
   are SLVT or have no faster flavour, and the ECO neither resizes nor
   moves cells. Two more trials gained little: a setup repair on route-16's
   global routes gained 6.4 ps on the worst path (grt-setup16), and a
   branch balance by whole delay stages on global routes found nothing to
   move (tree-rebalance). What is left is the J stage itself (a six-term
   sum, its sign and a select that fans out to 74 register bits, about
-  900 ps at SS) or clock sub-branches that keep the cone together
-  (runs/closure.rst).
+  900 ps at SS) or a tree below the gate clones balanced on routed
+  wires (runs/closure.rst).
 - Release 1.4 is not signed off (see Release).
 - The register file has two lane read ports, where the requirements give
   four, because `LANES` is 1 (see the specification, Parameters).
@@ -281,8 +283,8 @@ Open:
 
 Release 1.4 is the database route-16 after its ECO, with the views that
 `make handoff` built from it, and this commit's documents. It is **not
-signed off**: signoff-11 is SIGNOFF OPEN (27 passed; open: slack), and the
-miss is listed in signoff/pending.
+signed off**: signoff-11 and signoff-12 are SIGNOFF OPEN (27 passed; open:
+slack), and the miss is listed in signoff/pending.
 
 | part | what |
 | --- | --- |
