@@ -5,6 +5,7 @@
     "rtl/rdoq_adapt.sv",
     "rtl/rdoq_cdf_regfile.sv",
     "rtl/rdoq_cdf_store.sv",
+    "rtl/rdoq_choice.sv",
     "rtl/rdoq_clock_gate.sv",
     "rtl/rdoq_context.sv",
     "rtl/rdoq_cost.sv",

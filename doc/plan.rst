@@ -352,7 +352,9 @@ Units
        also used by the replay with one position a cycle
    * - ``rdoq_lane``
      - per lane: register-file read, log-table costs, symbol sums, three
-       squares, four lambda multiplies, ``A``, ``B``, ``U`` and the choice
+       squares, four lambda multiplies, ``A``, ``B``, ``U`` and the choice;
+       the J costs and the choice stand in ``rdoq_choice``, a module of its
+       own so that synthesis maps them for their own delay
    * - ``rdoq_cost``
      - the log table and ``cost(q)``, shared by the lanes, the end-of-block
        costs and nothing else

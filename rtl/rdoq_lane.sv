@@ -464,53 +464,40 @@ module rdoq_lane (
   end
 
   // J COSTS AND CHOICE
-  // The choice takes the sign of one sum of all six terms of both costs, rather
-  // than comparing the two costs after their own carries.
-  logic [3:0][36:0] cost_j;              // J(L), J(L-1), Jlast(L), Jlast(L-1)
-  logic signed [38:0] margin_a;          // J(L-1) - J(L)
-  logic signed [38:0] margin_b;          // Jlast(L-1) - Jlast(L)
-  logic choose_a;
-  logic choose_b;
+  // The choice is a module of its own so that synthesis maps it for its own
+  // delay. Mapped with the rest of the lane, its paths were relaxed to the
+  // lane's longest, the error path of stage S.
+  logic j_choose_a;
+  logic j_choose_b;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      cost_j[i] = {1'b0, m_distortion[i % 2]} + {17'd0, m_product_low[i]} + {5'd0, m_product_high[i], 3'd0};
-    end
-  end
-
-  assign margin_a = $signed({3'd0, m_distortion[1]}) - $signed({3'd0, m_distortion[0]})
-                  + $signed({19'd0, m_product_low[1]}) - $signed({19'd0, m_product_low[0]})
-                  + $signed({7'd0, m_product_high[1], 3'd0}) - $signed({7'd0, m_product_high[0], 3'd0});
-  assign margin_b = $signed({3'd0, m_distortion[1]}) - $signed({3'd0, m_distortion[0]})
-                  + $signed({19'd0, m_product_low[3]}) - $signed({19'd0, m_product_low[2]})
-                  + $signed({7'd0, m_product_high[3], 3'd0}) - $signed({7'd0, m_product_high[2], 3'd0});
-
-  assign choose_a = (m_level != 14'd0) && (margin_a < 39'sd0);
-  assign choose_b = (m_level > 14'd1) && (margin_b < 39'sd0);
+  rdoq_choice u_choice (
+    .clk,
+    .distortion(m_distortion),
+    .product_low(m_product_low),
+    .product_high(m_product_high),
+    .level(m_level),
+    .cost_a,
+    .cost_b,
+    .distortion_a,
+    .distortion_b,
+    .choose_a(j_choose_a),
+    .choose_b(j_choose_b)
+  );
 
   // The rates and levels of the choice are picked after the J registers, from
   // both candidates and the registered choice. Picked ahead of them, each
   // choice's select fanned out to some 190 gates across the lane behind the
   // sum whose sign it is, and the rates and levels missed setup, while their
-  // readers have hundreds of ps to spare. The costs and distortions, whose
-  // readers have little, are still picked ahead of their registers.
+  // readers have hundreds of ps to spare.
   logic [1:0][16:0] j_rate;
   logic [1:0][16:0] j_last_rate;
   logic [13:0] j_level;
-  logic j_choose_a;
-  logic j_choose_b;
 
   always_ff @(posedge clk) begin
-    cost_a <= choose_a ? cost_j[1] : cost_j[0];
-    cost_b <= choose_b ? cost_j[3] : cost_j[2];
     cost_u <= m_zero_distortion;
-    distortion_a <= m_distortion[choose_a];
-    distortion_b <= m_distortion[choose_b];
     j_rate <= m_rate;
     j_last_rate <= m_last_rate;
     j_level <= m_level;
-    j_choose_a <= choose_a;
-    j_choose_b <= choose_b;
     candidate <= (m_level != 14'd0);
     magnitude_j <= m_magnitude;
     sign_j <= m_sign;

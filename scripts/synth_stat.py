@@ -6,7 +6,7 @@ import re
 from pathlib import Path
 
 SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_128x64")
-HIDDEN = ("rdoq_clock_gate", "rdoq_reg_copy")
+HIDDEN = ("rdoq_choice", "rdoq_clock_gate", "rdoq_reg_copy")
 
 
 def cell_areas(libraries):
