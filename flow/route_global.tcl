@@ -33,14 +33,21 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Setup is repaired with placement parasitics in the tree stage, with a
-# margin. On global routes with both corners loaded, the resizer had not
-# finished its first setup pass after 25 minutes. At SS alone it took route-5's
-# global routes from -43.6 to -23.0 ps (trial grt-setup), but in run-6 it
-# stopped twice with an edge usage of 65535 (GRT-0229 in this session, GRT-0228
-# from a saved database). So only hold is repaired here, and setup misses left
-# after routing go to the ECO stage.
-#
+# SETUP ON GLOBAL ROUTES
+# The tree stage repairs setup on placement estimates, which read 18.5 ps
+# better than these routes on average over the 3,000 worst endpoints of
+# route-17 global, and up to 66 ps worse on the adaptation's write word.
+# Only flavour swaps are made here: each keeps the cell's outline and pins, so
+# no cell moves and no route changes. The full resizer on these routes had not
+# finished a pass with both corners loaded after 25 minutes, and its buffering
+# stopped the incremental router twice (GRT-0229, GRT-0228, run-6).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_size_down \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+global_route -end_incremental
+
+# HOLD ON GLOBAL ROUTES
 # The kit's delay cells (HB1xp67 to HB4xp67) fall under the xp rule of the
 # dont-use list, but they give more delay per site than any buffer, so they
 # are freed for hold repair. Most hold misses are on SRAM inputs, which need
