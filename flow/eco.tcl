@@ -198,6 +198,15 @@ proc cell_slacks {cell} {
   return [list $setup $hold]
 }
 
+# The largest slew at any load pin of a net, at any corner
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Swaps a cell to a flavour and keeps it only if the setup and hold slack
 # through the cell stay at least as good as before or as their margins, and
 # the given pin's slack of the given kind improves.
@@ -543,6 +552,50 @@ if {$step eq "setup"} {
     }
   }
 
+  # SLEW AT THE LOADS
+  # On route-18's extraction, 16 load pins of one net missed the limit at FF by
+  # up to 3.9 ps (signoff-13). The net has 102 loads, its BUFx10 driver is SLVT
+  # and switches in 11 ps: the slew comes from the wire and its load. So each
+  # load on a net that still has a pin over the limit takes the slowest flavour,
+  # which has the least input capacitance, kept only where the net's worst slew
+  # falls and setup and hold through the cell stay within their floors.
+  set load_swaps 0
+  set slow_nets [dict create]
+  foreach pin_name [slew_violations] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net ne ""} {
+      dict set slow_nets [get_full_name $net] 1
+    }
+  }
+  set slowest_flavour [lindex $flavours 0]
+  foreach net_name [dict keys $slow_nets] {
+    set net [get_nets $net_name]
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set old_master [get_property $cell ref_name]
+      set parsed [flavour_of $old_master]
+      if {$parsed eq "" || [lindex $parsed 1] eq $slowest_flavour} {
+        continue
+      }
+      set slower [lindex $parsed 0]_ASAP7_75t_$slowest_flavour
+      if {![usable $slower]} {
+        continue
+      }
+      set slew_before [worst_load_slew $net]
+      lassign [cell_slacks $cell] setup_before hold_before
+      replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+      lassign [cell_slacks $cell] setup_after hold_after
+      if {[worst_load_slew $net] < $slew_before && $setup_after >= min($setup_before, $::eco_setup_margin)
+          && $hold_after >= min($hold_before, 0.0)} {
+        incr load_swaps
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$old_master] 0]
+      }
+    }
+    puts [format "ECO slew loads: %s, worst load slew %.1f ps" $net_name [worst_load_slew $net]]
+  }
+  puts "ECO slew loads: [dict size $slow_nets] nets with a pin over the slew limit, $load_swaps loads made slower"
+
   # HOLD
   # The cells of each path that misses hold, its launch and capture registers
   # included, are made slower one flavour at a time.
@@ -698,6 +751,7 @@ if {$step eq "hold"} {
   puts $report "capture_clock_swaps $capture_swaps"
   puts $report "clock_swaps_stopped $clock_stopped"
   puts $report "slew_swaps $slew_swaps"
+  puts $report "slew_load_swaps $load_swaps"
   puts $report "hold_swaps $hold_swaps"
 }
 puts $report [format "after_wns_ps %.1f" [sta::worst_slack -max]]

@@ -38,20 +38,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The smallest height of whole strap pitches that holds the design at the target utilization. As in
-# the specification's first estimate, utilization is taken over the die, which is 0.8% larger than the core.
-set needed_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set pitches 1
-while {$aspect_ratio * ($pitches * $strap_pitch) ** 2 < $needed_area - 1e-6} {
-  incr pitches
-}
-set die_height [expr {$pitches * $strap_pitch}]
+set die_height [expr {$die_pitches * $strap_pitch}]
 set die_width [expr {$aspect_ratio * $die_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}]
 
 puts [format "FLOORPLAN cell area %.1f um2, SRAM area %.1f um2" $cell_area $macro_area]
 puts [format "FLOORPLAN die %.3f x %.3f um (%d strap pitches), utilization %.2f%%" \
-  $die_width $die_height $pitches $utilization]
+  $die_width $die_height $die_pitches $utilization]
 
 # The core keeps one row clear of the south edge and ten sites clear of the east and west edges,
 # because pdngen drops the vias of a follow-pin rail on the die edge and makes the rail a block pin.

@@ -1,5 +1,7 @@
 # FLOORPLAN
-set floorplan_utilization 0.54
+# The die is the specification's outline, set at RTL freeze from 54% of that
+# netlist on whole strap pitches. Later RTL changes fill it a little more.
+set die_pitches 12               ;# 129.6 x 207.36 um
 set strap_pitch 10.8             ;# M8 and M9 pair pitch of the encoder core
 set aspect_ratio 1.6
 set site_name asap7sc7p5t
