@@ -1212,3 +1212,113 @@ say what each run decided.
      - 78,194
      - 10,866
      - closure.rst
+   * - abc-period
+     - f8269af, ``ABC_CLOCK_PERIOD_IN_PS`` at 700, 800 and 850, 4 threads each
+     - synthesis (not adopted: netlists identical to the one at 1000; the stock speed script takes no delay target)
+     - +3.8
+     - 0.0
+     - -12.4
+     -
+     -
+     - 71,852
+     - 9,232
+     - closure.rst
+   * - abc-target
+     - f8269af, a copy of the speed script with ``&nf -D`` and ``dnsize -D`` at 650, 750 and 850 ps, 4 threads each
+     - synthesis (not adopted: the lane's netlist identical to the stock script's; a target can relax a module but not tighten one path in it)
+     - +3.8 (-0.7 at 850)
+     - 0.0
+     - -12.4
+     -
+     -
+     - 71,852
+     - 9,154 to 9,166
+     - closure.rst
+   * - synth-17
+     - d410521, J costs and choice in ``rdoq_choice``, a module of their own, 12 threads
+     - synthesis (about 5 minutes; the J registers 197.2 ps at worst, against 18.2 ps)
+     - +59.8
+     - 0.0
+     - -12.4
+     -
+     -
+     - 72,787
+     - 9,337
+     - closure.rst
+   * - route-17 global
+     - d410521, flow ef273f2, 12 threads
+     - placement (+20.9 ps at ideal clocks, 73,034 cells, 24.54% SLVT, 50.3%), tree and its repair (0.0 ps on placement estimates), global routing; the detailed route stopped after five minutes (placement estimates read -0.05 ps on the same database, 18.5 ps better on average over the 3,000 worst endpoints)
+     - -41.9
+     - -8.571
+     - +0.4
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - grt-vt17
+     - d410521, copy of route-17's global routes, flavour swaps alone at SS in a session of their own, 8 threads
+     - trial (adopted as a flow step: 1,190 swaps, 4 endpoints under 0, SLVT 27.15% of 75,789 cells)
+     - -12.2
+     - -0.015
+     -
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - route-18 global
+     - d410521, route-17's tree, flow 0a55eee, 14 threads
+     - global routing with 989 flavour swaps for setup ahead of the hold repair (1,363 hold cells after it, SLVT 26.88% of 75,804 cells)
+     - -12.0
+     - -0.020
+     - +0.4
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - route-18
+     - d410521, route-18 global, flow 0a55eee (seven passes), 14 threads
+     - detailed route, 53.8 minutes
+     -
+     -
+     -
+     -
+     - 18,849, 2,009, 1,381, 22, 5, 5 and 0 after the seven passes
+     -
+     -
+     - closure.rst
+   * - route-18 eco
+     - d410521, route-18, flow 0a55eee, 14 threads
+     - ECO (1 setup swap, 1 slew swap), finish and GDS: -1.3 ps before it on its own extraction; die 224.64 x 140.4 um (13 pitches)
+     - +5.8
+     - 0.0
+     - +3.9
+     -
+     -
+     - 75,804
+     - 10,684
+     - closure.rst
+   * - signoff-13
+     - d410521, route-18 eco, slack row removed, -j 12, sign-off 1.6d
+     - whole sign-off run (about 14 minutes): SIGNOFF FAIL, 26 passed; failed: electrical (16 load pins of one net up to 3.9 ps over 320 ps at FF), goals (die 31,539 um2 against 26,874); slack passed
+     - +5.8
+     - 0.0
+     - +3.9
+     -
+     - 0 routing violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 75,804
+     - 10,684
+     - closure.rst
+   * - eco-load18
+     - d410521, copy of route-18's ECO database, hold step with the load swap, 3 threads
+     - trial (adopted: 56 loads of the 102-load net to R, worst load slew 323.9 to 315.0 ps at FF, no pin over the limit; setup and hold unchanged)
+     - +5.8
+     - 0.0
+     - +3.9
+     -
+     -
+     -
+     -
+     - closure.rst
