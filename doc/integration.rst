@@ -21,6 +21,17 @@ insertion table, the output hold margin, the report hop and the scan chain
 lengths) are route-8's and have not been taken again from route-9's
 views.
 
+Release 1.5 is route-19 after its ECO (RTL of commit d410521, flow and
+views of commit 7486481), which the sign-off run signoff-14 signs off. The
+pins, straps and outline are the same. On it the workload draws 59.8 mW at
+TT, the static drop is 1.03% (7.2 mV, VSS), idle power is 12.8% (1.893 mW
+against 14.832 mW), the clock reaches the registers 249.7 to 315.7 ps
+after the clk pin at SS and 172.1 to 214.6 ps at FF, and the Liberty
+check's largest differences are 0.9, 0.7 and 0.6 ps at SS, TT and FF. Two
+stacked copies meet setup across the seam by 209.2 ps at SS and hold by
+99.7 ps at FF. The insertion table, the output hold margin, the report hop
+and the scan chain lengths below are still route-8's.
+
 Placement
 ---------
 

@@ -1322,3 +1322,58 @@ say what each run decided.
      -
      -
      - closure.rst
+   * - route-19 global
+     - d410521, flow 7486481 (the outline set at RTL freeze), 14 threads
+     - floorplan (54.08%), placement (+21.7 ps at ideal clocks, 73,456 cells, 24.45% SLVT), tree and its repair (+0.4 ps on placement estimates), global routing with 810 flavour swaps (-44.5 ps before them) and the hold repair
+     - -30.9
+     - -0.305
+     - +5.5
+     - 0
+     -
+     -
+     -
+     - closure.rst
+   * - route-19
+     - d410521, route-19 global, flow 7486481 (seven passes), 14 threads
+     - detailed route, 63.7 minutes
+     -
+     -
+     -
+     -
+     - 18,307, 2,041, 1,206, 42, 9, 9 and 0 after the seven passes
+     -
+     -
+     - closure.rst
+   * - route-19 eco
+     - d410521, route-19, flow 7486481, 14 threads
+     - ECO (84 setup swaps, 1 faster register, 2 slower capture clock buffers, 1 slew swap, 1 hold swap), finish and GDS: -27.4 ps before it on its own extraction
+     - +2.3
+     - 0.0
+     - +2.1
+     -
+     -
+     - 76,130
+     - 10,718
+     - closure.rst
+   * - signoff-14
+     - d410521, route-19 eco, no pending row, -j 10, sign-off 1.6d
+     - whole sign-off run (about 14 minutes): SIGNOFF PASS, 28 passed
+     - +2.3
+     - 0.0
+     - +2.1
+     -
+     - 0 routing violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 76,130
+     - 10,718
+     - closure.rst
+   * - signoff-14 release
+     - d410521, route-19 eco, ``--release``, -j 8, sign-off 1.6d
+     - the release run on the same GDS (about 14 minutes): SIGNOFF PASS, 29 passed, the recorded figures compared
+     - +2.3
+     - 0.0
+     - +2.1
+     -
+     - 0 routing violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 76,130
+     - 10,718
+     - closure.rst
