@@ -256,7 +256,12 @@ Open:
   64, the ECO 7 and finishing and GDS 2) on the synthesis of route-17
   (about 5 minutes at 12 threads), then sign-off about 14 minutes at `-j
   10`.
-- CI ends at global placement. CI_LINE
+- CI ends at global placement. `.ci/run` from a clean clone of commit
+  950961b with an empty HOME passed 6 of 6 steps in 18.8 minutes at its
+  default of 8 cores, with no other run on the machine (synthesis 3.5
+  minutes, floorplan and global placement 13.6, the function checks beside
+  them 6.9). The 20 minutes aimed at are met only just: global placement
+  alone takes most of that time.
 - DRC across the seam between stacked copies is not checked, and the
   north-edge supply rail reaches 23 nm past the die in the GDS.
 
