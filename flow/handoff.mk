@@ -31,9 +31,10 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rdoq_$(corner).lib)
+HANDOFF_EARLY_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rdoq_$(corner)_early.lib)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rdoq_$(mode).sdc)
 HANDOFF_NETLISTS := $(HANDOFF_DIR)/rdoq.v $(HANDOFF_DIR)/rdoq_pg.v
-HANDOFF_VIEWS := $(HANDOFF_DIR)/rdoq.gds $(HANDOFF_DIR)/rdoq.lef $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) \
+HANDOFF_VIEWS := $(HANDOFF_DIR)/rdoq.gds $(HANDOFF_DIR)/rdoq.lef $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(HANDOFF_NETLISTS) \
     $(HANDOFF_DIR)/rdoq.spef $(HANDOFF_SDCS)
 HANDOFF_VIEW = ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(SDC) \
     openroad -no_init -exit -threads $(NUM_CORES) flow/handoff_views.tcl
@@ -85,18 +86,17 @@ $(HANDOFF_DIR)/rdoq_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) $(SDC) flow/handoff_views.
 # scan_en goes too, because it would leave scan_en without arcs.
 MODEL_SDC := $(HANDOFF_WORK)/rdoq_model.sdc
 
-handoff-lib: $(HANDOFF_LIBS)
+# Each corner's session writes the model for max delays and, beside it, the
+# one for min delays, which differs only in its clock-to-output arcs.
+handoff-lib: $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS)
 
-$(MODEL_SDC): $(SDC)
-	mkdir -p $(@D)
-	sed -e '/^set_driving_cell /d' -e '/^ *set_case_analysis .*scan_en/d' $< > $@.tmp
-	test "$$(diff $< $@.tmp | grep -c '^<')" -eq 2 || { echo "$<: set_driving_cell or scan_en case not found once"; exit 1; }
-	mv $@.tmp $@
-
-$(HANDOFF_DIR)/rdoq_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(MODEL_SDC) flow/handoff_views.tcl flow/read_liberty.tcl \
-    flow/port_timing.tcl scripts/derate_model.py scripts/check_liberty.py
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/rdoq_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(MODEL_SDC) flow/handoff_views.tcl \
+    flow/read_liberty.tcl flow/port_timing.tcl scripts/derate_model.py scripts/check_liberty.py
 	VIEW=liberty CORNER=$* MODEL_SDC=$(MODEL_SDC) WORK=$(HANDOFF_WORK) OUT=$@ $(HANDOFF_VIEW) > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+
+$(HANDOFF_EARLY_LIBS): $(HANDOFF_DIR)/rdoq_%_early.lib: $(HANDOFF_DIR)/rdoq_%.lib
+	test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # MANIFEST
 handoff-manifest: $(HANDOFF_DIR)/manifest.json
@@ -105,9 +105,9 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --database $(PNR_DIR) --out $@
 
 # CHECKS
-# LIB_MUTATE=corner:pin:arc:edge:ps and STACK_MUTATE=pin:dx_um check an altered
+# LIB_MUTATE=model:pin:arc:edge:ps (model ss or ss_early, say) and STACK_MUTATE=pin:dx_um check an altered
 # copy of a model or of the abstract instead. Both must fail.
-check-liberty: $(HANDOFF_LIBS) $(MODEL_SDC) flow/port_timing.tcl scripts/check_liberty.tcl
+check-liberty: $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(MODEL_SDC) flow/port_timing.tcl scripts/check_liberty.tcl
 	python3 -u scripts/check_liberty.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --sdc $(MODEL_SDC) \
 	    --lib-dir $(HANDOFF_DIR) --out $(HANDOFF_WORK)/check_liberty$(if $(LIB_MUTATE),_mutated) --jobs $(NUM_CORES) \
 	    $(if $(LIB_MUTATE),--mutate $(LIB_MUTATE))

@@ -125,17 +125,25 @@ switch $view {
     } else {
       set sram_note "This model is an estimate: the SRAMs have only a typical view, derated 10% each way in the constraints."
     }
-    write_file $work/header.txt "[join [list \
-      "/* rdoq timing model at $corner, mode func, written $source_note" \
+    set early_out [file rootname $out]_early.lib
+    set notes [list \
       "   with its SPEF and constraints/rdoq.sdc less set_driving_cell and the scan_en case analysis." \
       "   $sram_note" \
       "   Arcs hold the constraints' derates (5%, SRAMs 10%), added to the output of write_timing_model" \
-      "   by scripts/derate_model.py from the macro's own worst paths, at 5 fF for clock-to-output." \
+      "   by scripts/derate_model.py from the macro's own paths, at 5 fF for clock-to-output." \
       "   This cell must not be derated again. Input arcs assume a sharp edge at the pin." \
-      "   Clock-to-output arcs are the latest arrival only. scan_en arcs are single-cycle," \
-      "   where the constraints allow it five. */"] \n]\n"
+      "   scan_en arcs are single-cycle, where the constraints allow it five."]
+    write_file $work/header.txt "[join [concat \
+      [list "/* rdoq timing model at $corner for max delays, mode func, written $source_note"] $notes \
+      [list "   Clock-to-output arcs are the latest arrival. Read with read_liberty -max, beside" \
+        "   [file tail $early_out] with -min. */"]] \n]\n"
+    write_file $work/early_header.txt "[join [concat \
+      [list "/* rdoq timing model at $corner for min delays, mode func, written $source_note"] $notes \
+      [list "   Clock-to-output arcs are the earliest arrival, and every other arc is as in" \
+        "   [file tail $out]. Read with read_liberty -min, beside [file tail $out] with -max. */"]] \n]\n"
     exec python3 scripts/derate_model.py --raw $work/raw.lib --derated $work/derated.json \
-      --nominal $work/nominal.json --header $work/header.txt --out $out >@ stdout 2>@ stderr
+      --nominal $work/nominal.json --header $work/header.txt --out $out \
+      --early-header $work/early_header.txt --early-out $early_out >@ stdout 2>@ stderr
   }
 
   default {

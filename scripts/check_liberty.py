@@ -209,9 +209,11 @@ def input_constraint(path, delay):
 
 
 # COMPARISON
-def compare(corner, library, macro, load):
+# The model for max delays is compared with the macro's latest path to each
+# output, and the one for min delays with its earliest. Every other arc is
+# compared in both.
+def compare(library, macro, load, output_delay):
     items = []
-    notes = []
     pins = model_pins(library)
 
     def item(name, model, measured):
@@ -231,7 +233,6 @@ def compare(corner, library, macro, load):
     if clock is None or float(clock.attributes.get("capacitance", 0)) <= 0:
         items.append((False, "clk capacitance", None, None, None))
 
-    spread = []
     for name, port in sorted(macro["ports"].items()):
         pin = pins.get(name)
         if pin is None:
@@ -256,20 +257,14 @@ def compare(corner, library, macro, load):
                 arc = timing(pin, "rising_edge")
                 tables = arc.children(f"cell_{edge}") if arc else []
                 model = table_value(tables[0], load) if tables else None
-                late = only_path(port, f"max_{edge}")
-                early = only_path(port, f"min_{edge}")
-                measured = picoseconds(late["data_arrival_time"]) if late else None
-                item(f"{name} clock-to-output {edge}", model, measured)
-                if late and early:
-                    spread.append((picoseconds(late["data_arrival_time"] - early["data_arrival_time"]), f"{name} {edge}"))
+                path = only_path(port, f"{output_delay}_{edge}")
+                measured = picoseconds(path["data_arrival_time"]) if path else None
+                label = "latest" if output_delay == "max" else "earliest"
+                item(f"{name} clock-to-output {edge}, {label}", model, measured)
     extra = sorted(set(pins) - set(macro["ports"]) - {"clk"})
     for name in extra:
         items.append((False, f"{name} in the model but not a port of the macro", None, None, None))
-    if spread:
-        widest = max(spread)
-        notes.append(f"the model holds the latest clock-to-output only: the earliest arrival is up to "
-                     f"{widest[0]:.1f} ps sooner ({widest[1]}), not checked")
-    return items, notes
+    return items
 
 
 def main():
@@ -281,7 +276,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--corners", default=",".join(CORNERS))
-    parser.add_argument("--mutate", help="corner:pin:arc:edge:ps, checks a copy of that corner's model alone")
+    parser.add_argument("--mutate", help="model:pin:arc:edge:ps (model ss or ss_early, say), checks an altered copy of that model alone")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -294,14 +289,23 @@ def main():
         sys.exit(f"check_liberty: {len(loads)} set_load lines for all outputs in {arguments.sdc}\nLIBERTY CHECK FAILED")
     load = float(loads[0])
 
+    # MODELS
+    # name -> (corner, output paths compared, file). A mutation checks one
+    # altered model alone.
     corners = arguments.corners.split(",")
-    models = {corner: os.path.join(arguments.lib_dir, f"rdoq_{corner}.lib") for corner in corners}
+    models = {}
+    for corner in corners:
+        models[corner] = (corner, "max", os.path.join(arguments.lib_dir, f"rdoq_{corner}.lib"))
+        models[f"{corner}_early"] = (corner, "min", os.path.join(arguments.lib_dir, f"rdoq_{corner}_early.lib"))
     if arguments.mutate:
-        corner, pin, arc, edge, delta = arguments.mutate.split(":")
+        name, pin, arc, edge, delta = arguments.mutate.split(":")
+        if name not in models:
+            sys.exit(f"check_liberty: no model {name}; models are {', '.join(models)}\nLIBERTY CHECK FAILED")
+        corner, output_delay, path = models[name]
         corners = [corner]
-        target = os.path.join(arguments.out, f"rdoq_{corner}_mutated.lib")
-        mutate(models[corner], target, (pin, arc, edge, float(delta)))
-        models = {corner: target}
+        target = os.path.join(arguments.out, f"rdoq_{name}_mutated.lib")
+        mutate(path, target, (pin, arc, edge, float(delta)))
+        models = {name: (corner, output_delay, target)}
 
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         runs = {corner: pool.submit(macro_timing, arguments, corner, arguments.out) for corner in corners}
@@ -309,49 +313,52 @@ def main():
     failures = 0
     lines = [f"Liberty models against the routed macro {arguments.odb}, {arguments.spef}",
              f"tolerance {TOLERANCE_PS:.0f} ps, output load {load:g} fF from {arguments.sdc}"]
-    for corner in corners:
+    for name, (corner, output_delay, path) in models.items():
         macro, error = runs[corner].result()
         if error:
-            lines.append(f"FAIL  {corner}: {error}")
+            lines.append(f"FAIL  {name}: {error}")
             failures += 1
             continue
         reader = subprocess.run(["sta", "-no_init", "-exit"], capture_output=True, text=True,
-                                input=f"read_liberty {models[corner]}\nputs \"model cells [llength [get_lib_cells */rdoq]]\"\n")
+                                input=f"read_liberty {path}\nputs \"model cells [llength [get_lib_cells */rdoq]]\"\n")
         complaints = [line for line in (reader.stdout + reader.stderr).splitlines() if re.match(r"(Error|Warning)", line)]
         if reader.returncode != 0 or complaints or "model cells 1" not in reader.stdout:
-            lines.append(f"FAIL  {corner}: OpenSTA does not read {models[corner]} cleanly: {complaints[:3]}")
+            lines.append(f"FAIL  {name}: OpenSTA does not read {path} cleanly: {complaints[:3]}")
             failures += 1
         try:
-            library = parse_liberty(open(models[corner]).read())
-            items, notes = compare(corner, library, macro, load)
+            library = parse_liberty(open(path).read())
+            items = compare(library, macro, load, output_delay)
         except (OSError, ValueError, KeyError, IndexError) as error:
-            lines.append(f"FAIL  {corner}: {models[corner]}: {error}")
+            lines.append(f"FAIL  {name}: {path}: {error}")
             failures += 1
             continue
         bad = [entry for entry in items if not entry[0]]
         failures += len(bad)
         measured = [entry for entry in items if entry[4] is not None]
         worst = max(measured, key=lambda entry: abs(entry[4]), default=None)
-        lines.append(f"{corner}: {len(items)} items from {models[corner]}, {macro['sinks']} clock sinks, "
-                     f"{len(bad)} failed")
+        outputs = [entry for entry in measured if "clock-to-output" in entry[1]]
+        worst_output = max(outputs, key=lambda entry: abs(entry[4]), default=None)
+        lines.append(f"{name}: {len(items)} items from {path}, {macro['sinks']} clock sinks, {len(bad)} failed")
         if worst:
             lines.append(f"  largest difference {worst[4]:+.1f} ps: {worst[1]} (model {worst[2]:.1f}, macro {worst[3]:.1f})")
-        for name in ("clk min insertion rise", "clk max insertion rise", "clk min insertion fall", "clk max insertion fall"):
+        if worst_output:
+            lines.append(f"  largest clock-to-output difference {worst_output[4]:+.1f} ps: {worst_output[1]} "
+                         f"(model {worst_output[2]:.1f}, macro {worst_output[3]:.1f})")
+        for label in ("clk min insertion rise", "clk max insertion rise", "clk min insertion fall", "clk max insertion fall"):
             for entry in items:
-                if entry[1] == name and entry[4] is not None:
-                    lines.append(f"  {name}: model {entry[2]:.1f} ps, macro {entry[3]:.1f} ps")
+                if entry[1] == label and entry[4] is not None:
+                    lines.append(f"  {label}: model {entry[2]:.1f} ps, macro {entry[3]:.1f} ps")
         for entry in bad:
             if entry[4] is None:
-                lines.append(f"FAIL  {corner} {entry[1]}: model {entry[2]}, macro {entry[3]}")
+                lines.append(f"FAIL  {name} {entry[1]}: model {entry[2]}, macro {entry[3]}")
             else:
-                lines.append(f"FAIL  {corner} {entry[1]}: model {entry[2]:.1f} ps, macro {entry[3]:.1f} ps, "
+                lines.append(f"FAIL  {name} {entry[1]}: model {entry[2]:.1f} ps, macro {entry[3]:.1f} ps, "
                              f"{entry[4]:+.1f} ps")
-        lines.extend(f"  note: {note}" for note in notes)
-        with open(os.path.join(arguments.out, f"items_{corner}.txt"), "w") as output:
+        with open(os.path.join(arguments.out, f"items_{name}.txt"), "w") as output:
             for entry in items:
                 model = "-" if entry[2] is None else f"{entry[2]:.2f}"
-                measured = "-" if entry[3] is None else f"{entry[3]:.2f}"
-                output.write(f"{'PASS' if entry[0] else 'FAIL'}  {entry[1]}  {model}  {measured}\n")
+                measured_value = "-" if entry[3] is None else f"{entry[3]:.2f}"
+                output.write(f"{'PASS' if entry[0] else 'FAIL'}  {entry[1]}  {model}  {measured_value}\n")
 
     lines.append(f"LIBERTY CHECK FAILED: {failures} items" if failures else "LIBERTY CHECK PASSED")
     report = "\n".join(lines)
