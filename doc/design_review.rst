@@ -28,7 +28,8 @@ First review
      - serious
      - Words behind a commit hold before the register-file read until the
        replay has written its last CDF. The adaptation reads through lane 0's
-       ports meanwhile. The loop is 8 cycles against 8.
+       ports meanwhile. The loop takes 10 cycles from the last replayed
+       symbol against the 8 required, a miss listed in signoff/pending.
      - ``commit``, with an assertion on the loop in the trial pipeline
    * - R2
      - ``level_out_ready`` is low through a 4x4 commit. The next block's

@@ -259,15 +259,16 @@ Effects of words
      - marks the register file empty, clears the block count and begins a
        new block
    * - tile end
-     - waits for every earlier commit to finish, then returns one tile-end
-       word and begins a new block
+     - waits for the replay of every earlier commit, then returns one
+       tile-end word and begins a new block
    * - CDF load header
-     - waits for every earlier commit, marks the register file empty, sets
-       the load address and begins a new block
+     - waits for the replay of every earlier commit, marks the register file
+       empty, sets the load address and begins a new block
    * - CDF load data
      - writes one SRAM word
    * - CDF dump request
-     - waits for every earlier commit, then returns ``count`` dump words
+     - waits for the replay of every earlier commit, then returns ``count``
+       dump words
 
 Unexpected words
 ~~~~~~~~~~~~~~~~
@@ -308,6 +309,8 @@ does not end a run of load words) and sets the error flag. The flag is reported 
 
 Output words
 ------------
+
+Bits that no field uses are 0.
 
 Trial results and returns (west)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +376,8 @@ input port to an output port and ``report_in_ready`` depends only on
 registers.
 
 When a local and a passing word both wait, they take turns, starting with the
-passing word after reset. Passing words keep their order, and local words
+passing word after reset. The turn changes only at a grant for which both
+wait. Passing words keep their order, and local words
 keep commit order. The lowest copy of a column has ``report_in_valid`` tied
 low.
 
@@ -416,14 +420,13 @@ Reset
 
 ``rst_n`` is held low for at least four cycles. It is registered at the pin,
 so the ports close at the first rising edge of ``clk`` that samples it low.
-From that edge, while it stays low and for four cycles after the first edge
-that samples it high, ``coef_in_ready`` and ``report_in_ready`` are low and
-``trial_out_valid``, ``level_out_valid`` and ``report_out_valid`` are low.
-Reset discards every word in flight, including a half-sent result, level
-stream or report. From the fifth cycle after it rises the macro may accept
-words, and a word offered in the first cycle after reset waits until then.
-The SRAMs keep their
-contents, which a reset in mid-commit can leave partly adapted, so the
+From that edge until the fourth edge that samples it high,
+``coef_in_ready``, ``report_in_ready``, ``trial_out_valid``,
+``level_out_valid`` and ``report_out_valid`` are low, so the first transfer
+can happen at the fifth such edge. A word may be offered from the first cycle
+after ``rst_n`` rises and waits until then. Reset discards every word in
+flight, including a half-sent result, level stream or report. The SRAMs
+keep their contents, which a reset in mid-commit can leave partly adapted, so the
 encoder sends a tile start and the tile's CDFs after a reset.
 
 Scan

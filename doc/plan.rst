@@ -299,8 +299,9 @@ Bypass
 
 A trial that starts with ``step < 8`` is bypassed: its levels could overflow
 14 bits, so the encoder codes the block by other means. Its words are
-accepted at full rate, its result has the bypass bit set and every other field
-zero, and it is never kept. A commit of a block with no kept trial sends no
+accepted at full rate, its result gives bypass 1, the error flag as
+reported and its trial number, with every other field zero, and it is never
+kept. A commit of a block with no kept trial sends no
 levels and no report, and adapts no CDF. The encoder then owns the CDF state
 and reloads the tile's CDFs when it needs them in step.
 
@@ -438,12 +439,33 @@ behind it reads old CDFs.
 Commit-to-cost loop
 ~~~~~~~~~~~~~~~~~~~
 
-From the cycle in which the last replayed symbol writes the register file:
-epoch flag up (1 cycle), read in R (1), P1, P2, P3 (3), S (1), M (1), J (1).
-The first cost with adapted CDFs is registered 8 cycles later, which uses the
-whole of the 8 allowed. An assertion in ``rdoq_trial_pipe`` checks the R to J
-part (7 cycles) in every bench run, and the register file raises the epoch
-flag in the cycle after the last adaptation write.
+The loop runs from the last replayed symbol to the first cost with adapted
+CDFs. The requirement allows 8 cycles, and the loop takes 10, which is a
+miss. Cycle ``t`` is the one in which ``rdoq_replay`` presents the last
+symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - ``t``
+     - ``rdoq_adapt`` reads the symbol's CDF and takes the symbol
+   * - ``t+1``
+     - update stage
+   * - ``t+2``
+     - write stage, the register file takes the word at the end of the cycle
+   * - ``t+3``
+     - epoch flag up, the held word reads the register file in R
+   * - ``t+4`` to ``t+8``
+     - P1, P2, P3, S, M
+   * - ``t+9``
+     - J registers the first cost with adapted CDFs at the end of the cycle
+
+Eight cycles would need the update stage's result forwarded past the
+register file into the cost stages, because the read in R cannot move
+earlier than the write. An assertion in ``rdoq_trial_pipe`` checks the R to
+J part (7 cycles) in every bench run.
 
 Register file
 ~~~~~~~~~~~~~
@@ -552,8 +574,8 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is registered at the pin and
 fanned out through a short register tree, so it must be held low for four
-cycles, and the ports stay closed for four cycles after it rises (see the
-interface document). Reset empties every pipeline, queue and skid buffer,
+cycles. The interface document (Reset) gives the cycles in which the ports
+are closed. Reset empties every pipeline, queue and skid buffer,
 clears the kept trial, the error flag, the counters and the header registers
 (step and recip 0, lambda 0, size 0, plane 0, contexts 0), and marks the
 register file empty. The SRAM contents are not reset. A reset in the middle of
@@ -583,25 +605,25 @@ or plane.
      - 128
      - 3
      - 40
-     - 8 + 24
-     - 63%
+     - 10 + 24
+     - 62%
    * - 8x8
      - 512
      - 3
      - 140
-     - 8 + 24
+     - 10 + 24
      - 74%
    * - 16x16
      - 2,048
      - 3
      - 550
-     - 8 + 24
+     - 10 + 24
      - 78%
    * - 32x32
      - 8,192
      - 3
      - 2,100
-     - 8 + 24
+     - 10 + 24
      - 79%
 
 The figures are estimates from the stage counts above, with every position
@@ -611,8 +633,11 @@ exposed in full. Sparse blocks replay in fewer cycles.
 The workload that measures throughput and gives the power activity is one
 tile of twelve block groups, each a luma block followed by its two chroma
 blocks at half the size: four groups of 8x8 luma with 4x4 chroma, every
-position coded, four of 16x16 with 8x8 and four of 32x32 with 16x16, about a
-third of their positions coded. Every block has 8 trials a lane. By coefficient
+position coded, four of 16x16 with 8x8 and four of 32x32 with 16x16. In these
+larger blocks the non-zero coefficients lie in the first 36% of the scan, on
+85% of those positions, with small levels (geometric, mostly 1 to 3). The
+measured throughput depends on this choice, because larger levels spread
+over the block lengthen the replay. Every block has 8 trials a lane. By coefficient
 area the groups give 5%, 19% and 76% of the trial coefficients. The bench
 prints ``FIGURE trial_coef_per_cycle`` and ``FIGURE lanes`` over the tile and
 the occupancy of each group size beside them, and then holds the clock
