@@ -91,10 +91,11 @@ $(ROUTE_ODB): $(STAMPS)/route.sum
 # LAST ROUTER VIOLATIONS
 # The nets named in the detailed route's last report lose their wires and are
 # routed again around the rest (flow/route_fix.tcl). A clean route passes
-# through unchanged, without a router pass. The seven-pass bound can leave a
-# few violations that the later passes no longer clear, so the stage is in
-# the chain; ROUTE_FIX=0 leaves it out.
-ROUTE_FIX ?= 1
+# through unchanged, without a router pass. The stage is left out of the
+# chain unless ROUTE_FIX=1: on route-20's 9 markers its first pass left 917
+# violations and its third stopped on a pin without an access point
+# (DRT-1231).
+ROUTE_FIX ?= 0
 ROUTE_FIX_ODB := $(PNR_DIR)/5_route_fix.odb
 ECO_INPUT_ODB := $(if $(filter 1,$(ROUTE_FIX)),$(ROUTE_FIX_ODB),$(ROUTE_ODB))
 STAGE_INPUTS_route-fix := $(ROUTE_ODB) flow/route_fix.tcl flow/settings.tcl --text "passes $(ROUTE_FIX_PASSES)"
