@@ -86,6 +86,12 @@ $(HANDOFF_DIR)/rdoq_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) $(SDC) flow/handoff_views.
 # scan_en goes too, because it would leave scan_en without arcs.
 MODEL_SDC := $(HANDOFF_WORK)/rdoq_model.sdc
 
+$(MODEL_SDC): $(SDC)
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell /d' -e '/^ *set_case_analysis .*scan_en/d' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^<')" -eq 2 || { echo "$<: set_driving_cell or scan_en case not found once"; exit 1; }
+	mv $@.tmp $@
+
 # Each corner's session writes the model for max delays and, beside it, the
 # one for min delays, which differs only in its clock-to-output arcs.
 handoff-lib: $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS)
@@ -105,8 +111,9 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --database $(PNR_DIR) --out $@
 
 # CHECKS
-# LIB_MUTATE=model:pin:arc:edge:ps (model ss or ss_early, say) and STACK_MUTATE=pin:dx_um check an altered
-# copy of a model or of the abstract instead. Both must fail.
+# LIB_MUTATE=model:pin:arc:edge:ps (model ss or ss_early, say) and
+# STACK_MUTATE=pin:dx_um check an altered copy of a model or of the abstract
+# instead. Both must fail.
 check-liberty: $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(MODEL_SDC) flow/port_timing.tcl scripts/check_liberty.tcl
 	python3 -u scripts/check_liberty.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --sdc $(MODEL_SDC) \
 	    --lib-dir $(HANDOFF_DIR) --out $(HANDOFF_WORK)/check_liberty$(if $(LIB_MUTATE),_mutated) --jobs $(NUM_CORES) \
