@@ -192,7 +192,7 @@ run place-6 with a tree built but not repaired.
        (13.3%) did not count. The estimate with the tree is 22 to 30% of
        full load, against 15%.
      - serious
-     - Open. Measured on the tree netlist of cts-8 without parasitics: 25.3%
+     - Closed. Measured on the tree netlist of cts-8 without parasitics: 25.3%
        of full load, with 2.9 of the 4.5 mW idle in the 306 tree buffers
        above the gates. Leaving whole every gate whose enable has 250 ps of
        ideal-clock slack (83 of 93, trial cts-x4) keeps the enables met, but
@@ -209,8 +209,8 @@ run place-6 with a tree built but not repaired.
        the fix also needs them gated in the RTL. Both are now in: commit
        04c1815 gates 529 of those flops, and the tree stage builds the own
        trunk (cts-10 on place-8: 21.7% without parasitics before the RTL
-       change). Route-5 with its SPEF read 25.8%. Open until a routed
-       netlist of both reads 15% or less.
+       change). Route-5 with its SPEF read 25.8%, and route-20 with its SPEF
+       reads 12.8%.
      - ``make idle-power``
    * - C2
      - The clone groups are cut by count along the longer axis, so a group can

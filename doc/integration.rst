@@ -5,7 +5,7 @@ The macro ``rdoq`` is placed eight times in a column of the encoder core, one
 copy per tile column. These notes give what the core needs to place, power,
 clock and time the column. Every figure comes from route-20, the database
 that ``make signoff`` built from a clean checkout of commit 4da41a9, with its
-sign-off run signoff-15 and its ``make handoff`` views.
+sign-off run signoff-16 and its ``make handoff`` views.
 
 Placement
 ---------
@@ -63,13 +63,14 @@ past each multiple of 10.8 um, from the die's lower left corner.
 - M8 runs east to west, 12 VDD and 12 VSS straps over the full width.
 
 The core's own M8 and M9 grid must use the same pitch and offsets. A copy
-draws @POWER@ mW at TT on the workload bench run, with the SRAMs at their
+draws 59.8 mW at TT on the workload bench run, with the SRAMs at their
 stated figures. Static drop inside the macro, fed at its M9 pins as ideal
-supplies, is @IR@ at that power, which leaves @IRLEFT@ of a 3% rail budget
+supplies, is 1.03% (7.2 mV, on VSS) at that power, which leaves 1.97% of a 3% rail budget
 for the core's grid and bumps.
 
-Idle power (no valid input) of the standard cells is @IDLE@ of full load at
-TT (``make idle-power``), within the specification's 15%. The SRAMs add
+Idle power (no valid input) of the standard cells is 12.8% of full load at
+TT (``make idle-power``): 1.891 mW idle against 14.830 mW on the workload,
+within the specification's 15%. The SRAMs add
 16.9 mW in both windows by the figures that their models state.
 
 Clock
@@ -80,7 +81,7 @@ beside the pin. The core must deliver ``clk`` to all eight copies with equal
 arrival, because every port budget counts from the mean clock arrival at the
 macro's registers.
 
-.. list-table:: Insertion delay from the clk pin, with the 5% derate (``make check-liberty``)
+.. list-table:: Insertion delay from the clk pin to the register clock pins, rising edge, with the 5% derate (``make check-liberty``)
    :header-rows: 1
 
    * - corner
@@ -88,17 +89,17 @@ macro's registers.
      - latest sink
      - mean at the registers
    * - SS
-     - @SSMIN@ ps
-     - @SSMAX@ ps
-     - @SSMEAN@ ps
+     - 206.9 ps
+     - 299.5 ps
+     - 275.1 ps
    * - FF
-     - @FFMIN@ ps
-     - @FFMAX@ ps
-     - @FFMEAN@ ps
+     - 145.3 ps
+     - 207.2 ps
+     - 179.3 ps
 
 A difference between the clock arrivals at two adjacent copies' pins shifts
 every report hop between them by that difference. The core must keep it
-under @SKEWLIMIT@ ps, the least hold margin across the seam at FF (see Two
+under 99 ps, the least hold margin across the seam at FF (see Two
 stacked copies below).
 
 Budgets
@@ -181,8 +182,8 @@ Each corner's model is a pair. The max model holds the latest arrival at
 each output, and the early model holds the earliest, with every other arc the
 same. OpenSTA keeps one arc set for a pin pair, so the two cannot share a
 file. The core reads them with ``read_liberty -max`` and ``read_liberty
--min`` for each corner. The earliest arrival can be up to @SPREAD@ sooner
-than the latest (@SPREADPIN@), so output hold at the top needs the early
+-min`` for each corner. The earliest arrival can be up to 207.9 ps sooner
+than the latest at SS, 157.3 ps at TT and 129.0 ps at FF (``level_out_valid``), so output hold at the top needs the early
 model.
 
 The timing model writer leaves out the constraints' derates, so the flow
@@ -192,7 +193,8 @@ derated again at the top. ``make check-liberty`` compares every arc and the
 clock latency of each model with the routed macro at the same corner, the
 max model's outputs with the latest path and the early model's with the
 earliest, and fails on a difference over 10 ps. The largest differences are
-@LIBDIFF@.
+0.8 and 0.7 ps at SS (max and early model), 0.7 and 0.6 ps at TT and
+0.5 and 0.5 ps at FF.
 
 What rests on estimates
 -----------------------
@@ -212,7 +214,7 @@ stacked on the other, with each copy's netlist and SPEF and both clock pins
 on one edge: setup at SS and hold at FF, each corner in a session of its own.
 It judges every path through the 34 seam nets (``report_out_*`` into
 ``report_in_*`` and ``report_in_ready`` down into ``report_out_ready``). All
-@SEAMPATHS@ seam paths pass:
+74 seam paths pass:
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +222,18 @@ It judges every path through the 34 seam nets (``report_out_*`` into
    * - seam signal
      - setup at SS
      - hold at FF
-@SEAMROWS@
+   * - ``report_out_data`` into ``report_in_data``
+     - +550.3 ps
+     - +99.3 ps
+   * - ``report_out_valid`` into ``report_in_valid``
+     - +216.2 ps
+     - +150.0 ps
+   * - ``report_in_ready`` into ``report_out_ready``
+     - +245.2 ps
+     - +111.8 ps
 
 A clock that reaches the upper copy later takes that delay off the hold
-figures, which gives the skew limit under Clock. ``ARRAY_MUTATE=@MUT@``
-changes every seam wire by @MUT@ ps and fails at FF (@MUTRES@), which shows
+figures, which gives the skew limit under Clock. ``ARRAY_MUTATE=-110``
+shortens every seam wire by 110 ps and fails at FF (12 of 74 paths miss
+hold, worst -5.2 ps), which shows
 that the check can fail.

@@ -438,20 +438,21 @@ opens every clock gate. ``scan_en`` is low in mission mode. The chains are
 stitched after placement, so the RTL has ``scan_out`` tied low.
 
 The chains split the scan flops as evenly as they can, so their lengths
-follow the netlist. The table gives route-5's (9,903 flops).
+follow the netlist. The table gives the delivered netlist's (route-20, 9,997
+flops).
 
-.. list-table:: Scan chains of route-5
+.. list-table:: Scan chains of route-20
    :header-rows: 1
 
    * - chain
      - flops
      - output after shifting a bit in
-   * - 0
-     - 1,237
-     - its inverse, 1,237 clocks later
-   * - 1 to 7
-     - 1,238
-     - the bit itself, 1,238 clocks later
+   * - 0, 2, 5
+     - 1,249
+     - its inverse, 1,249 clocks later
+   * - 1, 3, 4, 6, 7
+     - 1,250
+     - the bit itself, 1,250 clocks later
 
 Every scan flop has only an inverting output, so a chain of odd length
 inverts. Shift runs at 200 MHz with ``scan_en`` held high.

@@ -1377,3 +1377,69 @@ say what each run decided.
      - 76,130
      - 10,718
      - closure.rst
+   * - route-20 global
+     - d410521, flow 4da41a9, ``make signoff`` on a clean checkout, 14 threads
+     - synthesis (72,050 cells), floorplan (54.08%), placement (+21.7 ps at ideal clocks), tree and its repair (+0.4 ps on placement estimates), global routing with 810 flavour swaps and the hold repair
+     - -30.9
+     - -0.305
+     - +5.5
+     - 0
+     -
+     -
+     -
+     - clean_signoff.rst
+   * - route-20
+     - d410521, route-20 global, flow 4da41a9 (seven passes), 14 threads
+     - detailed route, 59 minutes
+     -
+     -
+     -
+     -
+     - 18,202, 2,136, 1,445, 49, 43, 9 and 9 after the seven passes
+     -
+     -
+     - clean_signoff.rst
+   * - route-20 eco
+     - d410521, route-20, flow 4da41a9, 14 threads
+     - ECO (79 setup swaps, 1 faster register, 2 slower capture clock buffers, 1 faster slew driver and 70 slower loads, 1 hold swap), finish and GDS: -31.3 ps before it on its own extraction
+     - +2.9
+     - 0.0
+     - +5.2
+     -
+     -
+     - 76,130
+     - 10,718
+     - clean_signoff.rst
+   * - signoff-15
+     - d410521, route-20 eco, first call of ``make signoff`` (4da41a9), pending: the loop row, -j 14, sign-off 1.6d
+     - whole sign-off run (719 s): SIGNOFF FAIL, 27 passed, failed: routing
+     - +2.9
+     - 0.0
+     - +5.2
+     -
+     - 2 routing rule violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 76,130
+     - 10,718
+     - clean_signoff.rst
+   * - route-20 fix
+     - d410521, route-20, second call of ``make signoff`` (55335a8, route-fix stage in the chain), 14 threads
+     - rerouting of the 5 signal nets of the last router report: stopped in its third pass on DRT-1231; no database written
+     -
+     -
+     -
+     -
+     - 917 and 855 after the first two passes
+     -
+     -
+     - clean_signoff.rst
+   * - signoff-16
+     - d410521, route-20 eco, third call of ``make signoff`` (826612a), pending: the loop and routing rows, -j 14, sign-off 1.6d
+     - whole sign-off run (717 s): SIGNOFF OPEN, 27 passed, open: routing; then every project check
+     - +2.9
+     - 0.0
+     - +5.2
+     -
+     - 2 routing rule violations, 0 drc markers outside stock rules, 0 lvs shorts or opens
+     - 76,130
+     - 10,718
+     - clean_signoff.rst
