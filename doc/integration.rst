@@ -4,8 +4,9 @@ Siping-RDOQ integration notes
 The macro ``rdoq`` is placed eight times in a column of the encoder core, one
 copy per tile column. These notes give what the core needs to place, power,
 clock and time the column. Every figure comes from route-20, the database
-that ``make signoff`` built from a clean checkout of commit 4da41a9, with its
-sign-off run signoff-16 and its ``make handoff`` views.
+that ``make signoff`` built from a clean checkout of commit 4da41a9, from
+its sign-off run signoff-16 and from the views that ``make handoff`` built
+from it.
 
 Placement
 ---------
@@ -34,13 +35,14 @@ columns leave no routing channel that the core may use.
    * - north
      - M5
      - 34 (``report_out_*``)
-     - x 40.512 to 56.376 um
+     - x 40.032 to 57.816 um
    * - south
      - M5
      - 34 (``report_in_*``)
      - the north pins' x offsets
 
-Every pin is 0.024 um wide and 0.24 um deep, on a 0.48 um pitch. The
+Every pin is 0.024 um wide and 0.24 um deep, on a 0.48 um grid (the report
+pins leave four grid places free). The
 north and south pins sit at the same x offsets, so a copy's outputs meet the
 inputs of the copy above by abutment. ``make check-stack`` stacks two copies
 from the LEF and checks this pin for pin, and checks that the straps continue
@@ -65,13 +67,13 @@ past each multiple of 10.8 um, from the die's lower left corner.
 The core's own M8 and M9 grid must use the same pitch and offsets. A copy
 draws 59.8 mW at TT on the workload bench run, with the SRAMs at their
 stated figures. Static drop inside the macro, fed at its M9 pins as ideal
-supplies, is 1.03% (7.2 mV, on VSS) at that power, which leaves 1.97% of a 3% rail budget
-for the core's grid and bumps.
+supplies, is 1.03% (7.2 mV, on VSS) at that power, which leaves 1.97% of a
+3% rail budget for the core's grid and bumps.
 
 Idle power (no valid input) of the standard cells is 12.8% of full load at
 TT (``make idle-power``): 1.891 mW idle against 14.830 mW on the workload,
-within the specification's 15%. The SRAMs add
-16.9 mW in both windows by the figures that their models state.
+within the specification's 15%. The SRAMs add 16.9 mW in both windows by
+the figures that their models state.
 
 Clock
 -----
@@ -99,8 +101,8 @@ macro's registers.
 
 A difference between the clock arrivals at two adjacent copies' pins shifts
 every report hop between them by that difference. The core must keep it
-under 99 ps, the least hold margin across the seam at FF (see Two
-stacked copies below).
+under 99 ps, the least hold margin across the seam at FF (see Two stacked
+copies below).
 
 Budgets
 -------
@@ -182,9 +184,9 @@ Each corner's model is a pair. The max model holds the latest arrival at
 each output, and the early model holds the earliest, with every other arc the
 same. OpenSTA keeps one arc set for a pin pair, so the two cannot share a
 file. The core reads them with ``read_liberty -max`` and ``read_liberty
--min`` for each corner. The earliest arrival can be up to 207.9 ps sooner
-than the latest at SS, 157.3 ps at TT and 129.0 ps at FF (``level_out_valid``), so output hold at the top needs the early
-model.
+-min`` for each corner. The earliest arrival at an output can be up to
+207.9 ps sooner than the latest at SS, 157.3 ps at TT and 129.0 ps at FF
+(``level_out_valid``), so output hold at the top needs the early model.
 
 The timing model writer leaves out the constraints' derates, so the flow
 adds the derated minus the nominal path to every arc, and moves each early
@@ -232,8 +234,8 @@ It judges every path through the 34 seam nets (``report_out_*`` into
      - +245.2 ps
      - +111.8 ps
 
-A clock that reaches the upper copy later takes that delay off the hold
-figures, which gives the skew limit under Clock. ``ARRAY_MUTATE=-110``
-shortens every seam wire by 110 ps and fails at FF (12 of 74 paths miss
-hold, worst -5.2 ps), which shows
-that the check can fail.
+A clock that reaches one copy later than its neighbour takes the difference
+off the hold figures of the paths into that copy, which gives the skew limit
+under Clock. ``ARRAY_MUTATE=-110`` shortens every seam wire by 110 ps and
+fails at FF (12 of 74 paths miss hold, worst -5.2 ps), which shows that the
+check can fail.

@@ -18,12 +18,14 @@ about 72,000 standard cells after synthesis and six SRAM macros on a
 207.36 x 129.6 um die. The database is route-20, which `make signoff`
 built from a clean checkout (RTL of commit d410521, flow of commit
 4da41a9); the sign-off run signoff-16 and every project check ran on it in
-the same checkout (see Sign-off). **It is not signed off.** signoff-16 reads SIGNOFF OPEN: every check
-passes except routing, where two rule violations between gated clock nets
-and the supply rails stand in signoff/pending, and every project check
-passes. One requirement is also missed: the commit-to-cost loop takes 10
-cycles against 8 (see Targets), listed in signoff/pending. The figures below are that run's unless a row says
-otherwise, and runs/clean_signoff.rst records it.
+the same checkout (see Sign-off).
+
+**It is not signed off.** signoff-16 reads SIGNOFF OPEN: every check passes
+except routing, where two rule violations between gated clock nets and the
+supply rails stand in signoff/pending, and every project check passes. One
+requirement is also missed: the commit-to-cost loop takes 10 cycles against
+8 (see Targets), listed in signoff/pending too. The figures below are that
+run's unless a row says otherwise, and runs/clean_signoff.rst records it.
 
 ## RTL
 
@@ -45,7 +47,7 @@ the port traces were not compared.
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +2.9 ps in func (-31.3 ps before the ECO on its extraction, -30.9 ps on global routes after 810 flavour swaps); shift +1.505 ns | met |
 | hold at SS, TT and FF | slack >= 0 | +5.2 ps at FF, +12.5 ps at TT, +19.6 ps at SS | met |
 | throughput, trial coefficients a cycle a lane | >= 0.745 | 0.913 (bench run `test=workload`; every bench run also passes on the final netlist, gatesim) | met |
-| commit-to-cost loop, last replayed symbol to first cost with adapted CDFs | <= 8 cycles | 10 cycles (bench runs `test=commit`, seeds 7 and 8, with a probe; runs/clean_signoff.rst) | missed |
+| commit-to-cost loop, last replayed symbol to first cost with adapted CDFs | <= 8 cycles | 10 cycles (bench runs `test=commit`, seeds 7 and 8, with a probe bound into the RTL; runs/clean_signoff.rst) | missed |
 | CDF reload | <= 48 cycles | an assertion in `rdoq_cdf_store` holds every reload under 48 cycles in every bench run | met |
 | SLVT share of cells | <= 28% | 26.44% of 76,130 cells (`make check-cells`) | met |
 | clock insertion delay | <= 350 ps | 314.5 ps at SS, 214.4 ps at FF, latest register from the clk pin (`make check-clock`) | met |
@@ -74,13 +76,17 @@ because the first two stopped:
    (synthesis 3 minutes, floorplan and placement 14, tree 6, global routing
    11, detailed routing 59, the ECO 4, finishing and GDS 1). The seven-pass
    detailed route ended with 9 markers, and the sign-off run signoff-15
-   (12 minutes) failed on routing alone, with 27 passed. We stopped the chain there.
+   (12 minutes) failed on routing alone, with 27 passed. We stopped the
+   chain there.
 2. At commit 55335a8, which put the route-fix stage in the chain, that
    stage took the route from 9 markers to 917 and then stopped on a router
    error (DRT-1231). Commit 826612a takes it out again.
 3. At commit 826612a every stage to the GDS kept its content stamp, so the
-   call ran the sign-off command and the project checks on the database
-   of the first call: sign-off, then the project checks, of which all but the hand-off step passed (2,111 s in all). That step stopped at once on a missing make rule for the models' constraints; commit 9c2b12a restores it, and `make handoff NUM_CORES=14` then ran alone in the same checkout (713 s).
+   call ran the sign-off command and the project checks on the database of
+   the first call (2,111 s in all). Every check passed but the hand-off
+   step, which stopped at once on a missing make rule for the models'
+   constraints. Commit 9c2b12a restores the rule, and `make handoff
+   NUM_CORES=14` then ran alone in the same checkout (713 s).
 
 signoff-16, the sign-off run of the third call (`make signoff-run`, sign-off
 version 1.6d, with the two rows of signoff/pending), judged the routed,
@@ -89,7 +95,7 @@ filled GDS of route-20 in the func and shift modes at SS, TT and FF:
     SIGNOFF OPEN rdoq (not signed off): 27 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The lock check is not applicable in a checkout without the locked limits
-beside it, as in CI.
+beside it.
 
 | check | result |
 | --- | --- |
@@ -110,7 +116,8 @@ Closed:
 
 - The specification (doc/plan.rst), the interface (doc/interface.rst), the
   design review (doc/design_review.rst) and the integration notes
-  (doc/integration.rst), whose figures are all route-20's.
+  (doc/integration.rst). The interface and the integration notes give
+  route-20's figures.
 - The bit-exact reference model (model/) and its self-checks.
 - The full RTL (rtl/) at one lane, and the self-checking testbench (tb/):
   twelve runs pass on the RTL and on the final netlist (gatesim), and the
@@ -126,7 +133,8 @@ Closed:
   and scan (54.08%), placed database, clock insertion and skew,
   cell mix, scan shift (8 chains, 9,997 flops), idle power, the hand-off
   views with the Liberty and stacking checks, two stacked copies across the
-  seam (74 paths, +216.2 ps of setup at SS and +99.3 ps of hold at FF at worst) and the four-state check.
+  seam (74 paths, +216.2 ps of setup at SS and +99.3 ps of hold at FF at
+  worst) and the four-state check.
 - The timing ECO (`make eco`): Vt swaps in place, with every wire kept. On
   route-20 it made 79 setup swaps, one faster register, two slower capture
   clock buffers, one faster slew driver with 70 slower loads, and one hold
@@ -139,8 +147,9 @@ Closed:
   max models cannot hold as well, because OpenSTA keeps one arc set for a
   pin pair. The Liberty check compares every arc of both models with the
   extracted macro (largest difference 0.8 ps, 10 ps allowed). It fails when
-  an early arc is moved by 20 ps and when the max models stand in for the
-  early ones, as the earlier views had them (`LIB_MUTATE=ss_early:level_out_valid:rising_edge:rise:20`: 1 item failed, +19.6 ps; the max models copied as the early ones: 1,062 items failed, up to +207.6 ps at SS on `level_out_valid`).
+  an early arc is moved by 20 ps (`LIB_MUTATE`, 1 item, +19.6 ps) and when
+  the max models stand in for the early ones, as in views of the earlier
+  kind (1,062 items, up to +207.6 ps at SS on `level_out_valid`).
 
 Open:
 
@@ -179,7 +188,10 @@ Open:
   after the clock tree (runs/clock_tree.rst), so that pass is left out; its
   buffering on global routes stopped the incremental router in run-6, so
   only flavour swaps are made there.
-- CI ends at global placement and runs close to its 20-minute aim (`.ci/run` from a clean clone of commit 826612a with an empty HOME passed 6 of 6 steps in 17.6 minutes at its default of 8 cores, beside the last sign-off steps of route-20).
+- CI ends at global placement and runs close to its 20-minute aim:
+  `.ci/run` from a clean clone of commit 826612a with an empty HOME passed
+  6 of 6 steps in 17.6 minutes at its default of 8 cores, beside the last
+  sign-off steps of route-20.
 - DRC across the seam between stacked copies is not checked, and the
   north-edge supply rail reaches 23 nm past the die in the GDS.
 
