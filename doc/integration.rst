@@ -99,6 +99,11 @@ macro's registers.
      - 207.2 ps
      - 179.3 ps
 
+The models start from a sharp edge at the ``clk`` pin. ``make check-clock``
+also times the constraints' BUFx2 driver at the pin, which we take to be
+why its latest sink reads 15.0 ps later at SS (314.5 ps) and 7.2 ps later at
+FF (214.4 ps); we did not trace the difference path by path.
+
 A difference between the clock arrivals at two adjacent copies' pins shifts
 every report hop between them by that difference. The core must keep it
 under 99 ps, the least hold margin across the seam at FF (see Two stacked
