@@ -189,9 +189,11 @@ Open:
   buffering on global routes stopped the incremental router in run-6, so
   only flavour swaps are made there.
 - CI ends at global placement and runs close to its 20-minute aim:
-  `.ci/run` from a clean clone of commit 826612a with an empty HOME passed
-  6 of 6 steps in 17.6 minutes at its default of 8 cores, beside the last
-  sign-off steps of route-20.
+  `.ci/run` from a clean clone of commit 27fd18d with an empty HOME passed
+  6 of 6 steps in 15.7 minutes at its default of 8 cores (synthesis 3.8
+  minutes, floorplan and global placement 10.6, the function checks beside
+  them 6.1). The commits
+  after it change only the README and the integration notes.
 - DRC across the seam between stacked copies is not checked, and the
   north-edge supply rail reaches 23 nm past the die in the GDS.
 
