@@ -171,9 +171,10 @@ output is up to 207.9 ps sooner than the latest at SS, 157.3 ps at TT and
 129.0 ps at FF, each on ``level_out_valid``.
 
 The check fails on views of the earlier kind. With each max model copied
-in as the early one, 354 items fail at each corner (1,062 in all)::
+in as the early one (in a folder of copies, COPIES below), 354 items fail
+at each corner (1,062 in all)::
 
-    ss_early: 822 items from /var/cache/rdoq-probe20/oldviews/rdoq_ss_early.lib, 10003 clock sinks, 354 failed
+    ss_early: 822 items from COPIES/rdoq_ss_early.lib, 10003 clock sinks, 354 failed
       largest difference +207.6 ps: level_out_valid clock-to-output rise, earliest (model 637.8, macro 430.2)
 
 With ``LIB_MUTATE=ss_early:level_out_valid:rising_edge:rise:20`` one item
